@@ -1,0 +1,177 @@
+Rathlin-TXDSP interface
+=======================
+
+This document gives what is seen at the ports and registers of ``txdsp``. The
+formats of header words, feedback messages and pilot RAM words, and the
+arithmetic behind the DAC codes, are in :doc:`specification`.
+
+Ports
+-----
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF. The
+budget is the share of the clock period taken outside the block.
+
+===============  =====  ====  =========  ======  ===================================
+port             dir    bits  clock      budget  meaning
+===============  =====  ====  =========  ======  ===================================
+clk_dsp          in     1                        1.0417 GHz, north edge middle
+clk_half         in     1                        clk_dsp / 2, phase-aligned
+clk_rx           in     1                        781.25 MHz, asynchronous, west edge
+clk_apb          in     1                        100 MHz, asynchronous, east edge
+rst_dsp_n        in     1     async              clk_dsp domain reset, active low
+rst_half_n       in     1     async              clk_half domain reset
+rst_rx_n         in     1     async              clk_rx domain reset
+rst_apb_n        in     1     async              clk_apb domain reset
+fr_valid         in     1     clk_half   45%     framer word valid
+fr_first         in     1     clk_half   45%     word is a block's first header word
+fr_data          in     16    clk_half   45%     framer word
+fr_ready         out    1     clk_half   45%     word accepted when high with fr_valid
+fb_valid         in     1     clk_rx     40%     feedback message valid, no flow control
+fb_data          in     32    clk_rx     40%     feedback message
+apb_psel         in     1     clk_apb    40%     APB select
+apb_penable      in     1     clk_apb    40%     APB access phase
+apb_pwrite       in     1     clk_apb    40%     APB write
+apb_paddr        in     12    clk_apb    40%     byte address, bits [1:0] ignored
+apb_pwdata       in     32    clk_apb    40%     write data
+apb_prdata       out    32    clk_apb    40%     read data, valid with apb_pready
+apb_pready       out    1     clk_apb    40%     transfer completes
+apb_pslverr      out    1     clk_apb    40%     transfer failed, valid with apb_pready
+dac_valid        out    1     clk_dsp    50%     codes and tag are valid
+dac_xi           out    8     clk_dsp    50%     X in-phase code, two's complement
+dac_xq           out    8     clk_dsp    50%     X quadrature code
+dac_yi           out    8     clk_dsp    50%     Y in-phase code
+dac_yq           out    8     clk_dsp    50%     Y quadrature code
+dac_tag          out    12    clk_dsp    50%     low 12 bits of the block number
+scan_en          in     1     all        40%     scan shift enable, also clock gates' test enable
+scan_mode        in     1     all        40%     test mode, bypasses reset synchronizers
+scan_in          in     8     per chain  40%     chain inputs
+scan_out         out    8     per chain  40%     chain outputs
+===============  =====  ====  =========  ======  ===================================
+
+Scan chains 0 to 4 are in clk_dsp, 5 in clk_half, 6 in clk_rx and 7 in
+clk_apb. In the functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Framer port
+~~~~~~~~~~~
+
+A word is accepted at a rising clk_half edge with ``fr_valid`` and
+``fr_ready`` both high. ``fr_ready`` may fall while ``fr_valid`` is high, and
+``fr_valid`` may fall at any time, so the framer may pause between any two
+words. ``fr_ready`` is low while rst_half_n or rst_dsp_n is asserted, from the
+edge at which the reset asserts.
+
+``fr_ready`` is low in three cases: while the mapper writes the non-data slot
+pairs after H0, for one cycle after each data word (whose two slot pairs take
+two cycles to write), and while the next word is a block's last word and
+fewer than 64 clk_half cycles have passed since the previous block's last
+word was accepted.
+
+Feedback port
+~~~~~~~~~~~~~
+
+A message is taken at every rising clk_rx edge with ``fb_valid`` high. There
+is no flow control. Messages taken while rst_rx_n or rst_dsp_n holds the FIFO's
+write side are dropped without being counted.
+
+APB port
+~~~~~~~~
+
+The port follows APB3. A transfer is a setup cycle (``apb_psel`` high,
+``apb_penable`` low) and then access cycles (both high) until ``apb_pready``
+is high. Registers of the clk_apb domain complete in the first access cycle.
+Registers and memory of the other domains are reached through a request and
+acknowledge handshake, and complete after several clk_apb cycles, with the
+domain's clock running.
+
+A transfer completes with ``apb_pslverr`` high, without effect and with read
+data 0, when its address is not in the map below, or when the target domain is
+in reset, either at the start or while the transfer waits. Writes to
+read-only registers are ignored without an error.
+
+DAC port
+~~~~~~~~
+
+Each block gives 48 consecutive cycles with ``dac_valid`` high. The codes and
+tag are 0 whenever ``dac_valid`` is low.
+
+Register map
+------------
+
+Addresses are byte offsets. All registers are 32 bits, and fields not listed
+read as 0.
+
+======  ===============  ========  ======  ==========================================
+offset  name             domain    access  fields
+======  ===============  ========  ======  ==========================================
+0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] 0x01, [7:0] W
+0x004   RESET_STATUS     clk_apb   RO      [0] clk_half in reset, [1] clk_dsp in reset,
+                                           [2] clk_rx in reset
+0x100   FRAMER_ERRORS    clk_half  RO/WC   [15:0] framer error count, saturating
+0x104   BLOCK_COUNT      clk_half  RO      [15:0] blocks completed since reset, wrapping
+0x200   SKEW             clk_dsp   RW      [2:0] xi, [6:4] xq, [10:8] yi, [14:12] yq delay
+0x204   ARM              clk_dsp   RW      write: [15:0] block number a, [16] bank t,
+                                           [31] cancel; read: [15:0] a, [16] t,
+                                           [31] armed
+0x208   SWAP_STATUS      clk_dsp   RO      [0] a bank is active, [1] active bank,
+                                           [2] bank 0 loaded, [3] bank 1 loaded,
+                                           [4] swap armed, [5] last arm refused as late,
+                                           [6] last arm refused as unloaded,
+                                           [31:16] block number of the last swap
+0x20C   LAST_BLOCK       clk_dsp   RO      [15:0] b_last, [16] a block has been seen
+0x210   DROP_ACTIVE      clk_dsp   RO/WC   [15:0] messages dropped for their bank
+0x214   DROP_SEQUENCE    clk_dsp   RO/WC   [15:0] messages dropped out of sequence
+0x300   FIFO_OVERFLOW    clk_rx    RO/WC   [15:0] messages lost to a full FIFO,
+                                           [31] a message has been lost
+0x400   PILOT_RAM        clk_half  RW      word (offset - 0x400) / 4 of the pilot RAM,
+to                                         through 0x7FC
+0x7FC
+======  ===============  ========  ======  ==========================================
+
+RO/WC registers are cleared by any write. Every register of a domain is
+cleared by that domain's reset, except the pilot RAM, whose contents are
+undefined after power-up and kept through every reset.
+
+Where requests meet
+-------------------
+
+Pilot RAM, APB and mapper
+  The pilot RAM has one port. The mapper reads it while it writes a block's
+  non-data slot pairs, and an APB access waits for a clk_half cycle in which
+  the mapper does not read. Each mapper read sees a whole word, either before
+  or after an APB write to it. The order between the two is free, so software
+  changes pilot or preamble words only while no block that uses them is sent.
+
+Shadow-bank writes around a swap
+  A message is judged against the bank state at the start of the clk_dsp cycle
+  in which it leaves the FIFO. A swap at a block's first bin takes effect for
+  later messages. An arm and an update start for the same bank in the same
+  cycle refuse the arm. Messages for a bank with an armed swap are dropped, so
+  no write reaches a bank between its arming and its activation.
+
+FIFO full
+  A message that finds the FIFO full is lost and counted, and the overflow flag
+  is set. Messages already in the FIFO are kept.
+
+Assembly buffer ownership
+  The mapper owns a buffer from H0 until the block's slot starts, and the
+  clk_dsp side owns it for the 128 cycles of the slot. With the pacing rule
+  neither waits for the other.
+
+Same-address read and write in a delay-line macro
+  The transforms read each delay-line macro one address ahead of where they
+  write, so the two ports never meet on one address. The macro models return
+  unknown data if they do.
+
+Half-entry writes in the reorder
+  Each bin is written into its half of an entry by the write mask, leaving the
+  other half unchanged. A block's entries are read only after all its bins are
+  written, and the next block's writes go to the other half of the macro.
+
+Register handshakes and resets
+  A transfer to a domain that enters reset before the transfer completes ends
+  with ``apb_pslverr``, and a write that it carried may or may not take
+  effect. A request still raised when the domain leaves reset is served then.
+
+SKEW writes
+  A new SKEW value takes effect at the next block's read, never within a
+  block.

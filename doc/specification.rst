@@ -1,0 +1,572 @@
+Rathlin-TXDSP specification
+===========================
+
+Rathlin-TXDSP (level ``txdsp``) is one of the 64 transmit engines of a 100G
+coherent ONU. Each engine takes every 64th overlap-save block of the 25 GBd
+stream as 16-QAM symbol words from the framer, codes symbol pairs across the X
+and Y polarizations (Alamouti), inserts pilots and the burst preamble,
+transforms each 64-point block, applies one widely-linear multiply per bin,
+transforms back, discards the overlap and drives four 8-bit DAC codes. It is
+one flat hard block in ASAP7 at 1.0417 GHz, with 14 SRAM macros and about
+50,000 placed cells.
+
+This document is the plan of record. The ports and registers are in
+:doc:`interface`, and the review findings and their tests are in
+:doc:`design_review`. Where a number below is needed by the testbench or the
+reference model, it is given once, here or in the interface document.
+
+Rates and blocks
+----------------
+
+A block has 64 slots per polarization. The first 16 slots are overlap, which
+repeat the last 16 new slots of the previous block of the stream, and the
+other 48 are new. The previous block went to another engine, so the framer
+delivers all 64 slots of every block and the engine keeps no history between
+blocks.
+
+Slots are handled in slot pairs (slots 2j and 2j+1, j = 0 to 31). Slot pairs 0
+to 7 are the overlap section and 8 to 31 the new section. Each section has a
+kind, given by the block header:
+
+====  ==========  ============================================================
+code  kind        contents of each slot pair of the section
+====  ==========  ============================================================
+0     data        framer symbols, except where the pilot map marks a pilot
+1     preamble    symbols from the preamble table of the pilot RAM
+2     idle        zero samples
+3     idle        reserved code, handled as idle
+====  ==========  ============================================================
+
+A 16-QAM symbol is a 4-bit code. Bits [1:0] give the in-phase level and bits
+[3:2] the quadrature level, Gray coded: 00 is -3, 01 is -1, 11 is +1 and 10 is
++3. A slot pair is coded from two symbols s1 and s2 (Alamouti across the
+polarizations):
+
+========  ============  ============
+slot      X             Y
+========  ============  ============
+2j        s1            s2
+2j+1      -conj(s2)     conj(s1)
+========  ============  ============
+
+A symbol pair byte holds s1 in bits [3:0] and s2 in bits [7:4]. A framer data
+word holds two symbol pairs, the earlier slot pair in bits [7:0].
+
+Samples enter the transform as W-bit signed integers per component, where a
+level L becomes L x 7 x 2^(W-6). At W = 12 the levels are -1344, -448, 448
+and 1344. The largest modulus (3 x 7 x 2^(W-6) x sqrt 2) stays below 2^(W-1),
+so the forward transform cannot overflow.
+
+Header and data words
+~~~~~~~~~~~~~~~~~~~~~
+
+Each block is sent as two header words and then its data words. The first
+header word (H0) is marked by ``fr_first``:
+
+=========  ==================================================================
+H0 bits    field
+=========  ==================================================================
+[1:0]      kind of the overlap section
+[3:2]      kind of the new section
+[9:4]      preamble block index p (0 to 63)
+[15:10]    reserved, ignored
+=========  ==================================================================
+
+The second header word (H1) is the 16-bit block number. ``dac_tag`` carries
+its low 12 bits, and the coefficient swap compares all 16 (see `Coefficient
+updates and swaps`_). The block number is in a word of its own because the
+three header fields and a number wide enough to arm a swap well ahead do not
+fit in 16 bits.
+
+A data slot pair is one whose section kind is data and whose bit in the pilot
+map is clear. With D data slot pairs in the block, the framer sends
+ceil(D/2) data words after H1, and the block takes 2 + ceil(D/2) words. When D
+is odd, bits [15:8] of the last word are ignored. Data words fill the data
+slot pairs in increasing j. For example, with an all-data block and pilots at
+slot pairs 12 and 28, D is 30 and the block is 17 words long.
+
+The pilot RAM
+~~~~~~~~~~~~~
+
+The pilot RAM (fakeram7_256x32) holds the pilot map, the pilot symbols and the
+preamble table. Byte b of a word is bits [8b+7:8b].
+
+=============  ==============================================================
+word           contents
+=============  ==============================================================
+0              pilot map: bit j set means slot pair j is a pilot in a data section
+1 to 8         pilot symbols: slot pair j is byte (j mod 4) of word 1 + j/4
+9 to 13        unused
+14 to 255      preamble table
+=============  ==============================================================
+
+The preamble is stored as one stream of slot pairs, so that a preamble
+section of any block is read from the same table. Slot pair j of a block with
+preamble index p reads preamble position q = 24p + j - 8, which is byte (j mod
+4) of word (14 + 6p + j/4) mod 256. The new section of preamble block p is
+positions 24p to 24p + 23, and its overlap section is the 8 positions before
+them, which are the end of preamble block p - 1. The first data block after a
+preamble of P blocks sends overlap kind preamble with p = P, so its overlap
+repeats the end of the last preamble block. Words 14 and 15 are the overlap of
+preamble block 0. The table holds up to 39 preamble blocks (p = 0 to 38, and 39
+for the following block's overlap).
+
+Pilots in the overlap section must be consistent with the stream: bits 0 to 7
+of the pilot map must equal bits 24 to 31, and the pilot symbols likewise.
+This is a rule for software, and the engine does not check it.
+
+Pacing
+~~~~~~
+
+The block slot is 128 clk_dsp cycles (64 clk_half cycles). 64 engines that
+each emit 48 samples per 122.9 ns make 25 GS/s per tributary. The engine paces
+its own framer port: a block's last word is accepted no sooner than 64 clk_half
+cycles after the previous block's last word, and the block's slot starts a
+fixed number of cycles after its last word. The first block after a reset has
+no previous block and is not held.
+
+A framer that runs ahead is held back by ``fr_ready``, and a framer that
+pauses delays only its own block. Because the slot starts a fixed time after
+the last word, the latency from the last word to the first sample out is the
+same for every block, and the same in every engine, within the limit of 640
+clk_dsp cycles (see `Latency`_).
+
+The mapper
+----------
+
+The mapper runs on clk_half. It takes one word per accepted cycle
+(``fr_valid`` and ``fr_ready`` both high) and writes one slot pair per cycle
+into each polarization's assembly buffer. A block is handled in this order:
+
+1. H0 is accepted. A word with ``fr_first`` low while H0 is expected is
+   accepted and dropped, and the framer error count increments. This is also
+   how the mapper recovers after its reset: it drops words until ``fr_first``.
+2. The non-data slot pairs (idle, preamble and pilot) are written, one per
+   cycle in increasing j, with ``fr_ready`` low. Pilot and preamble symbols are
+   read from the pilot RAM.
+3. H1 is accepted.
+4. Data words are accepted and each one's one or two slot pairs are written.
+
+A word with ``fr_first`` high that arrives where H1 or a data word is expected
+abandons the block in progress: the word is taken as the next block's H0 and
+the framer error count increments. The abandoned block's buffer is reused, and
+every slot pair of the new block is rewritten.
+
+The last word of a block (H1 when D = 0) is accepted only after the pacing
+interval has passed. A block takes at most 2 + 32 + 1 cycles of mapper work,
+well inside its 64-cycle slot.
+
+The assembly
+------------
+
+The assembly keeps four block buffers in each polarization's two-clock
+fakeregfile_128x64. An entry is one slot pair: sample 2j in bits [31:0] and
+2j+1 in [63:32], each with its in-phase part in the lower 16 bits, sign
+extended from W bits. Buffer i holds entries 32i to 32i + 31, and block n of the
+engine's count since reset uses buffer n mod 4.
+
+A buffer belongs to the mapper from the acceptance of its block's H0 until the
+slot starts, and to the clk_dsp read side for the 128 cycles of the slot. With
+the pacing above at most three buffers are in use at once, so the mapper never
+waits for one. The read side presents the block to the forward transform in
+natural order, X and Y interleaved (X0, Y0, X1, Y1, ...), one sample per
+clk_dsp cycle for 128 cycles.
+
+The transforms
+--------------
+
+Both transforms are 64-point radix-2^2 single-path delay feedback pipelines
+carrying X and Y interleaved, so their delay lines are 64, 32, 16, 8, 4 and 2
+samples long. The 64 and 32 lines are two-clock macros (fakeregfile_64x64 and
+fakeregfile_32x46, both ports on clk_dsp) and the rest are flip-flops. Each
+transform takes its input in natural order and gives its output in
+bit-reversed order: output position m (0 to 63) is bin (or sample) rev6(m),
+the 6-bit reversal of m. The blocks of a stream may follow each other directly
+or with any gap, and each block is transformed on its own.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are W-bit two's complement integers per component. Every result is
+wrapped to W bits (the low W bits are kept), so an overflow wraps rather than
+saturates. Scaling by one half rounds half up: h(x) = floor((x + 1) / 2).
+
+The pipeline is three stage pairs, p = 0, 1 and 2, on groups of N_p = 64, 16
+and 4 points. Within a group, index m is written as m = a N_p/2 + b N_p/4 + c,
+with a and b each 0 or 1 and c from 0 to N_p/4 - 1. A stage pair does:
+
+1. BF2I: for each b and c, with s = x(0,b,c) and t = x(1,b,c):
+   y(0,b,c) = S(s + t) and y(1,b,c) = S(s - t).
+2. The trivial rotation: y(1,1,c) is multiplied by -j in the forward
+   transform, (re, im) becomes (im, -re), and by +j in the inverse one,
+   (re, im) becomes (-im, re).
+3. BF2II: for each a and c, with s = y(a,0,c) and t = y(a,1,c):
+   z(a,0,c) = S2(s + t) and z(a,1,c) = S2(s - t).
+4. The twiddle, for p = 0 and 1: z(a,b,c) is multiplied by
+   T(e) with e = c(a + 2b) for p = 0 and e = 4c(a + 2b) for p = 1.
+
+After stage pair p, the groups of the next pair are the runs of N_p/4
+consecutive indices. S and S2 are the scalings:
+
+==========  =====================  ==============================
+transform   S (BF2I)               S2 (BF2II)
+==========  =====================  ==============================
+forward     h, on each component   h, on each component
+inverse     h, on each component   none (plain sum and difference)
+==========  =====================  ==============================
+
+The forward transform scales by 1/64 in all and cannot overflow on mapped
+symbols. The inverse transform scales by 1/8, so that a block passed through
+unchanged leaves it at 1/8 of its input level and the output keeps enough
+bits. The coefficients must keep the inverse transform's input small enough
+not to wrap, which is a system rule.
+
+Twiddles
+~~~~~~~~
+
+For e from 0 to 63, with theta = 2 pi e / 64:
+
+* C(e) = round(2^(W-1) cos theta) and S(e) = round(2^(W-1) sin theta), rounded
+  to nearest with ties away from zero. Both need W + 1 bits, since C(0) is
+  2^(W-1).
+* The forward twiddle is T(e) = C(e) - j S(e) and the inverse one
+  T(e) = C(e) + j S(e).
+
+The product of z = zr + j zi and T = tr + j ti is formed exactly,
+pr = zr tr - zi ti and pi = zr ti + zi tr, and each part is then rounded as
+floor((p + 2^(W-2)) / 2^(W-1)) and wrapped to W bits. A twiddle with e = 0
+leaves z unchanged, so the hardware may skip those multiplies.
+
+The reorder
+-----------
+
+The forward transform's bins go into two fakeregfile_128x64 macros, one per
+polarization, two blocks deep. Entry k of a block (k = 0 to 31) holds bins k
+and 64 - k, with entry 0 holding bins 0 and 32. The lower half, bits [31:0],
+holds the bin with the smaller index, and each bin is written on its own with
+the write mask. Once a block's last bin is written, its 128 bins are read in
+natural order, X and Y interleaved, and each read also gives the bin's partner,
+bin (64 - k) mod 64. Bins 0 and 32 are their own partners. The reads of one
+block and the writes of the next never use the same half of the macro.
+
+The equalizer
+-------------
+
+For each polarization and bin k, with x = in[k] and p = in[(64 - k) mod 64]:
+
+  out[k] = A[k] x + B[k] conj(p)
+
+A and B are complex with 16-bit signed components in Q2.14 (1.0 is 16384). The
+four products of each output component are summed exactly:
+
+* re = Ar xr - Ai xi + Br pr + Bi pi
+* im = Ar xi + Ai xr + Bi pr - Br pi
+
+and each is rounded as floor((sum + 2^13) / 2^14) and saturated to W bits. The
+saturation keeps a large coefficient from wrapping the sample's sign.
+
+While no bank is active, A is 1 (16384) and B is 0, which passes every sample
+through unchanged. The coefficients of the active bank are read for the
+polarization and bin of each sample, at entry address pol x 64 + k, where pol
+is 0 for X and 1 for Y. A bank entry holds A.re in bits [15:0], A.im in
+[31:16], B.re in [47:32] and B.im in [63:48].
+
+Coefficient updates and swaps
+-----------------------------
+
+Two banks of coefficients (fakeram7_128x64, single port) are kept. At most one
+is active and is read by the equalizer, and the others take updates from the
+receiver. After rst_dsp_n no bank is active, and the equalizer passes samples
+through until the first swap.
+
+Feedback messages
+~~~~~~~~~~~~~~~~~
+
+The receiver sends 32-bit messages on ``fb_data`` with ``fb_valid``, one per
+clk_rx cycle at most, with no flow control.
+
+=========  ==================================================================
+bits       field
+=========  ==================================================================
+[15:0]     value
+[17:16]    field: 0 A.re, 1 A.im, 2 B.re, 3 B.im
+[23:18]    bin k
+[24]       polarization (0 X, 1 Y)
+[25]       bank
+[31:26]    reserved, ignored
+=========  ==================================================================
+
+Bits [24:16] form the message's sequence index q, from 0 to 511. An update
+rewrites one bank completely with 512 messages in order of q, so each entry's
+four fields arrive together and in order.
+
+Messages pass through a 32-entry Gray-pointer FIFO (fakeregfile_32x46, written
+on clk_rx and read on clk_dsp). A message that finds the FIFO full is lost, and
+the overflow count and overflow flag record it. The read side takes one
+message per clk_dsp cycle, faster than clk_rx can write, so an overflow needs a
+stopped or slowed clk_dsp.
+
+Judging a message
+~~~~~~~~~~~~~~~~~
+
+A bank accepts messages when it is neither active nor the target of an armed
+swap. Each message taken from the FIFO is judged in this order:
+
+1. If its bank does not accept messages, it is dropped and the active-drop
+   count increments.
+2. If q is 0, an update of its bank starts. The bank's loaded flag is cleared
+   and the message is staged. An update of another bank that was in progress
+   is abandoned.
+3. If an update of its bank is in progress and q is the next index expected,
+   the message is staged. The fourth field of an entry writes the whole 64-bit
+   entry into the bank. The entry with q = 511 completes the update and sets
+   the bank's loaded flag.
+4. Otherwise it is dropped, and the sequence-drop count increments. The update
+   in progress stays in progress, still expecting the same q.
+
+Counts are 16 bits and saturate. A message is judged against the bank state
+at the start of its cycle, and a swap in the same cycle takes effect for the
+next message.
+
+Arming and swapping
+~~~~~~~~~~~~~~~~~~~
+
+Software arms a swap by writing the ARM register with the bank t to activate
+and the block number a at which to swap. The arm is checked when it reaches
+clk_dsp:
+
+* It is refused as unloaded when bank t's loaded flag is clear, or when bank t
+  is already active. A message that starts an update of bank t in the same
+  cycle counts as clearing the flag first.
+* It is refused as late when a block has already reached the equalizer since
+  the last reset, with number b_last, and (a - b_last - 1) mod 65536 is 32768
+  or more. In other words, a is not after b_last.
+* Otherwise the swap is armed, replacing any swap that was armed before, and
+  both refusal flags are cleared. A refusal leaves an earlier armed swap in
+  place and sets its flag.
+
+Writing ARM with bit 31 set cancels an armed swap.
+
+At the first bin of each block, with block number b, the equalizer checks an
+armed swap. If (b - a) mod 65536 is less than 64, bank t becomes active from
+this bin on, the bank that was active loses its loaded flag and starts taking
+messages, the swap is disarmed, and b is recorded as the last swap block. In
+every block, b is recorded as b_last.
+
+Each engine sees only every 64th block number, so it swaps at the first of its
+blocks at or after a, and every engine changes at block a of the stream.
+Software can arm up to 32767 blocks (63 us) ahead, and an arm that is too late
+is refused and visible in status instead of waiting for the number to wrap.
+Software arms every engine, checks each one's status, and sends the next
+update only after the swap block has passed in every engine. Messages for the
+bank being activated are dropped while the swap is armed, so a late message
+can never reach a bank that is about to go live (finding R7).
+
+After a lone rst_dsp_n, the reset engine has no active bank and both banks
+take messages. It passes samples through until software arms it with the bank
+that the others will also activate, and it rejoins at that swap.
+
+Feedback FIFO resets
+~~~~~~~~~~~~~~~~~~~~
+
+The write side is held in reset by rst_rx_n and by rst_dsp_n, each through its
+own synchronizer on clk_rx. The read side is held by rst_dsp_n and also by the
+write side's reset state, passed to clk_dsp through a synchronizer, so it
+restarts only after the write side has cleared its pointer and left reset (the
+write side's acknowledge). Because the write side clears its pointer on every
+clk_rx edge while it is held, and it can leave reset only on clk_rx edges, a
+clk_rx that stops during the reset cannot leave a stale pointer behind.
+Messages that arrive while the write side is held are dropped and not counted.
+
+The inverse transform and the output
+------------------------------------
+
+The inverse transform's output, in bit-reversed order, is written into the
+output reorder (two fakeregfile_128x64, one sample per entry, two blocks deep)
+and read in natural order, both polarizations at once. Each sample is rounded
+to 8 bits:
+
+  code = sat8(floor((y + 2^(r-1)) / 2^r)), with r = W - 10
+
+where sat8 limits to -128 to 127 (for W = 10, code = sat8(y)). A pass-through
+block at W = 12 gives codes of -42, -14, 14 and 42.
+
+Skew delays
+~~~~~~~~~~~
+
+Each tributary (xi, xq, yi, yq) has its own delay d from 0 to 7 samples, from
+the SKEW register. The output reads samples 9 to 63 of each block and shows
+undelayed samples 16 to 63 in the valid window, so during its 48 valid cycles
+tributary t shows samples 16 - d to 63 - d of the same block. The equalizer's
+impulse response must therefore fit in 16 - 7 = 9 samples, a system rule. The
+delays are taken from SKEW at the start of each block's read, so no block
+mixes two settings.
+
+DAC port
+~~~~~~~~
+
+``dac_valid`` is high for 48 consecutive clk_dsp cycles per block. In those
+cycles the four codes and ``dac_tag`` (the low 12 bits of the block number)
+are driven, and outside them all of them are 0.
+
+Latency
+-------
+
+Latency is counted in clk_dsp cycles from the clk_half edge that accepts a
+block's last word to the first clk_dsp edge at which ``dac_valid`` is high
+for that block. The planned steps are:
+
+=============================================  =======
+step                                           cycles
+=============================================  =======
+last pair written, slot starts                 10
+assembly read, forward transform input         128
+forward transform delay lines and pipeline     146
+reorder, read after the last bin is written    129
+equalizer pipeline                             8
+inverse transform delay lines and pipeline     146
+output read start to first valid sample        about 37
+=============================================  =======
+
+The exact figure is set by the RTL's pipeline depths and recorded with the
+workload run. It must be constant, and at most 640.
+
+Clocks
+------
+
+=========  ========  =========================================  =================
+clock      period    source                                      contents
+=========  ========  =========================================  =================
+clk_dsp    0.960 ns  transmit PLL, symbol rate / 24              assembly reads to DAC
+clk_half   1.920 ns  clk_dsp divided upstream, phase-aligned      framer, mapper, assembly writes
+clk_rx     1.280 ns  receiver clock recovery, asynchronous       feedback writes
+clk_apb    10.0 ns   asynchronous                                APB registers
+=========  ========  =========================================  =================
+
+clk_dsp and clk_half are timed as synchronous clocks with a common origin:
+every path between them is a single-cycle path of 960 ps, with hold checked
+on the same edge. clk_rx and clk_apb cross only through the Gray FIFO and
+request and acknowledge handshakes, each bounded by a maximum delay with the
+clock latencies ignored.
+
+At SS (0.63 V, 100 C) a clk_dsp path has 960 ps less 29 ps of uncertainty, up
+to 80 ps of skew and 5% OCV on data and clock. A path between clk_half and
+clk_dsp shares no clock path, so it gets no pessimism removal and keeps about
+777 ps for clock-to-output, logic, wire and setup. That is the pipelining
+budget. An SRAM read takes 218 ps plus the 10% derate of a typical-only view,
+so every SRAM output is registered next to the macro before any logic.
+
+In the shift mode every clock runs at 100 MHz with ``scan_en`` and
+``scan_mode`` high, and each domain shifts its own chains.
+
+Resets
+------
+
+Each domain has its own active-low reset (rst_dsp_n, rst_half_n, rst_rx_n,
+rst_apb_n). A reset is asserted asynchronously and released through a
+two-stage synchronizer in each domain that it clears, and is used
+synchronously behind it, so that every other flip-flop maps to a scan flop.
+``scan_mode`` bypasses the synchronizers.
+
+==========  =====================================================  ==============
+reset       what it clears                                         minimum length
+==========  =====================================================  ==============
+rst_half_n  mapper, pilot RAM port and clk_half registers, and     40 ns
+            the clk_dsp block path (assembly reads to DAC port)
+rst_dsp_n   the clk_dsp block path, bank state, counts and skew,   40 ns
+            the clk_half side of the assembly crossing, and
+            both sides of the feedback FIFO
+rst_rx_n    the FIFO write side and overflow count, and the FIFO   40 ns
+            read side through the acknowledge
+rst_apb_n   the APB side of the register handshakes                80 ns
+==========  =====================================================  ==============
+
+Every clock that a reset clears must run during it. The minimum length covers the synchronizers of every domain that the reset
+clears, the clearing of every pointer behind them, and three clk_apb cycles,
+so that a register access waiting on the domain sees the reset. A reset
+of clk_half or clk_dsp alone clears the block path on both sides of the
+assembly crossing. ``fr_ready`` stays low while either is in reset, and it is
+gated by the asynchronously asserted synchronizer outputs, so no word is
+accepted on the edge at which a reset asserts. ``apb_pready`` is gated the same
+way by rst_apb_n's synchronizer.
+
+Other domains see a reset as follows. After rst_dsp_n or rst_half_n alone, a
+block that was in the mapper or in the chain is lost, and the DAC port stays
+quiet until the next complete block. After rst_rx_n alone, messages in the
+FIFO are lost. After rst_apb_n alone, an access that was in progress is
+abandoned, and a write that it carried may or may not take effect. A register
+access to a domain in reset completes with ``apb_pslverr``.
+
+Software after rst_dsp_n: read SWAP_STATUS, which shows no active bank, send a
+full update to the bank that the other engines will activate next, and arm
+that bank with the same block number as the others.
+
+Clock gates
+-----------
+
+Register groups that load only on an enable, such as configuration and
+status registers and the feedback staging register, are clocked through a
+wrapper around the ASAP7 integrated clock gate (ICGx1_ASAP7_75t_R), with its
+test enable driven by ``scan_en``. The transform chain runs every cycle and is
+not gated.
+
+Test
+----
+
+There are 8 scan chains: 5 in clk_dsp and one each in clk_half, clk_rx and
+clk_apb. No chain crosses a domain, so none needs a lockup latch, and none
+ends on a synchronizer's first stage. Chains are stitched by location along
+the strip. ASAP7's scan flip-flop has only QN, so chains invert. The scan
+ports are declared in the RTL, with ``scan_out`` driven low until the chains
+are stitched.
+
+Floorplan
+---------
+
+The core is (standard-cell area + 3,532 um2 of macros) / 0.52 at the first
+synthesis, 4.5 times as wide as it is tall. Data flows from west to east, and
+the floorplan script sizes each band from its unit's synthesized area and
+macros.
+
+==================  ==========================================================
+band (from west)    contents
+==================  ==========================================================
+feedback, mapper    FIFO at the south-west, mapper and pilot RAM under the
+                    framer pins at the north-west
+assembly            X at the north edge and Y at the south edge, offset in x
+forward transform   64x64 at the north edge, 32x46 at the south edge
+reorder, equalizer  reorder X and Y, both banks, the equalizer multiplies
+inverse transform   64x64 and 32x46
+output              output reorder X and Y, skew delays and DAC registers
+                    above the DAC pins, APB registers at the east edge
+==================  ==========================================================
+
+Macros sit flush against the north or south core edge, so no short row forms
+beside them. Two 33.6 um register files never share an x range, because two
+of them do not fit the height with a channel between them. SRAM pins are all
+on the macro's left edge on M4, so each macro faces the logic that uses it (MY
+where that logic is to the east), with a channel of at least 10 um on the pin
+side for hold buffers.
+
+The power grid uses M1 and M2 followpins, M5 and M6 straps, and a mesh of M8
+(along the strip) and M9 (across it), whose M9 straps are the block's supply
+pins. Macro grids join each SRAM's M4 supply bars on M5. Signals use M2 to M7.
+
+Unit interfaces
+---------------
+
+The clk_dsp chain units (assembly read side, fft, reorder, equalizer, ifft,
+output) pass blocks as a sample stream:
+
+=========  =======  ==========================================================
+signal     width    meaning
+=========  =======  ==========================================================
+valid      1        a sample is present
+first      1        the first sample of a block (X, position 0)
+re, im     W each   signed components
+block      16       the block number, valid in the cycle of ``first``
+=========  =======  ==========================================================
+
+A block is 128 consecutive valid cycles, X and Y alternating with X first.
+Between blocks ``valid`` may stay low for any number of cycles. The reorder's
+output adds the partner's components (``partner_re``, ``partner_im``).
