@@ -62,7 +62,7 @@ edge at which the reset asserts.
 
 ``fr_ready`` is low in three cases: while the mapper writes the non-data slot
 pairs after H0, for one cycle after each data word (whose two slot pairs take
-two cycles to write), and while the next word is a block's last word and
+two cycles to write, and also after a last word that carries one pair), and while the next word is a block's last word and
 fewer than 64 clk_half cycles have passed since the previous block's last
 word was accepted.
 
@@ -104,13 +104,17 @@ read as 0.
 offset  name             domain    access  fields
 ======  ===============  ========  ======  ==========================================
 0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] 0x01, [7:0] W
-0x004   RESET_STATUS     clk_apb   RO      [0] clk_half in reset, [1] clk_dsp in reset,
-                                           [2] clk_rx in reset
+0x004   RESET_STATUS     clk_apb   RO      [0] clk_half registers in reset (rst_half_n
+                                           or rst_dsp_n), [1] clk_dsp registers in
+                                           reset (rst_dsp_n), [2] clk_rx registers in
+                                           reset (rst_rx_n or rst_dsp_n)
 0x100   FRAMER_ERRORS    clk_half  RO/WC   [15:0] framer error count, saturating
-0x104   BLOCK_COUNT      clk_half  RO      [15:0] blocks completed since reset, wrapping
+0x104   BLOCK_COUNT      clk_half  RO      [15:0] blocks whose last word was accepted since
+                                           reset, wrapping (abandoned blocks not counted)
 0x200   SKEW             clk_dsp   RW      [2:0] xi, [6:4] xq, [10:8] yi, [14:12] yq delay
 0x204   ARM              clk_dsp   RW      write: [15:0] block number a, [16] bank t,
-                                           [31] cancel; read: [15:0] a, [16] t,
+                                           [31] cancel; read: [15:0] a, [16] t of the
+                                           armed swap or the last one armed,
                                            [31] armed
 0x208   SWAP_STATUS      clk_dsp   RO      [0] a bank is active, [1] active bank,
                                            [2] bank 0 loaded, [3] bank 1 loaded,
@@ -170,7 +174,11 @@ Half-entry writes in the reorder
 Register handshakes and resets
   A transfer to a domain that enters reset before the transfer completes ends
   with ``apb_pslverr``, and a write that it carried may or may not take
-  effect. A request still raised when the domain leaves reset is served then.
+  effect. The request of a transfer that ended this way stays raised, and it is served
+  once the domain leaves reset, so its write (a clear, an ARM or a pilot word)
+  can still take effect after the reset. The next transfer to that domain waits
+  for that handshake to finish. A transfer whose setup cycle falls in the last
+  two cycles of rst_apb_n's release completes one cycle late.
 
 SKEW writes
   A new SKEW value takes effect at the next block's read, never within a

@@ -83,7 +83,7 @@ map is clear. With D data slot pairs in the block, the framer sends
 ceil(D/2) data words after H1, and the block takes 2 + ceil(D/2) words. When D
 is odd, bits [15:8] of the last word are ignored. Data words fill the data
 slot pairs in increasing j. For example, with an all-data block and pilots at
-slot pairs 12 and 28, D is 30 and the block is 17 words long.
+slot pairs 4 and 28, D is 30 and the block is 17 words long.
 
 The pilot RAM
 ~~~~~~~~~~~~~
@@ -109,7 +109,8 @@ them, which are the end of preamble block p - 1. The first data block after a
 preamble of P blocks sends overlap kind preamble with p = P, so its overlap
 repeats the end of the last preamble block. Words 14 and 15 are the overlap of
 preamble block 0. The table holds up to 39 preamble blocks (p = 0 to 38, and 39
-for the following block's overlap).
+for the following block's overlap). Larger indices are accepted, and their
+addresses wrap into the other words of the RAM.
 
 Pilots in the overlap section must be consistent with the stream: bits 0 to 7
 of the pilot map must equal bits 24 to 31, and the pilot symbols likewise.
@@ -199,7 +200,8 @@ with a and b each 0 or 1 and c from 0 to N_p/4 - 1. A stage pair does:
    y(0,b,c) = S(s + t) and y(1,b,c) = S(s - t).
 2. The trivial rotation: y(1,1,c) is multiplied by -j in the forward
    transform, (re, im) becomes (im, -re), and by +j in the inverse one,
-   (re, im) becomes (-im, re).
+   (re, im) becomes (-im, re). The negated part is wrapped like every other
+   result, so -(-2^(W-1)) stays -2^(W-1).
 3. BF2II: for each a and c, with s = y(a,0,c) and t = y(a,1,c):
    z(a,0,c) = S2(s + t) and z(a,1,c) = S2(s - t).
 4. The twiddle, for p = 0 and 1: z(a,b,c) is multiplied by
@@ -343,9 +345,18 @@ clk_dsp:
   or more. In other words, a is not after b_last.
 * Otherwise the swap is armed, replacing any swap that was armed before, and
   both refusal flags are cleared. A refusal leaves an earlier armed swap in
-  place and sets its flag.
+  place, sets the flag of its reason and clears the other. The unloaded check
+  comes first, so an arm that is both unloaded and late shows as unloaded.
 
-Writing ARM with bit 31 set cancels an armed swap.
+Writing ARM with bit 31 set cancels an armed swap and leaves the refusal
+flags as they are.
+
+Some requests meet in one clk_dsp cycle. An arm that arrives in the cycle of
+a block's first bin is checked after that block's swap decision and its
+update of b_last. An arm that arrives in the cycle in which the message with
+q = 511 is judged is refused as unloaded, since the loaded flag is set from
+the next cycle, after the last entry write. A count that is cleared in the
+cycle in which it would increment becomes 1.
 
 At the first bin of each block, with block number b, the equalizer checks an
 armed swap. If (b - a) mod 65536 is less than 64, bank t becomes active from
@@ -377,6 +388,10 @@ write side's acknowledge). Because the write side clears its pointer on every
 clk_rx edge while it is held, and it can leave reset only on clk_rx edges, a
 clk_rx that stops during the reset cannot leave a stale pointer behind.
 Messages that arrive while the write side is held are dropped and not counted.
+The write side stays held for two clk_rx cycles after its reset releases and
+the read side for four clk_dsp cycles after the acknowledge falls, so the
+messages of the first two clk_rx cycles after a reset are dropped too. The
+overflow count and flag are cleared by both resets of the write side.
 
 The inverse transform and the output
 ------------------------------------
@@ -389,7 +404,8 @@ to 8 bits:
   code = sat8(floor((y + 2^(r-1)) / 2^r)), with r = W - 10
 
 where sat8 limits to -128 to 127 (for W = 10, code = sat8(y)). A pass-through
-block at W = 12 gives codes of -42, -14, 14 and 42.
+block at W = 12 gives codes near -42, -14, 14 and 42, within one code, since
+the rounding in each stage of both transforms leaves a small error.
 
 Skew delays
 ~~~~~~~~~~~
@@ -491,8 +507,9 @@ accepted on the edge at which a reset asserts. ``apb_pready`` is gated the same
 way by rst_apb_n's synchronizer.
 
 Other domains see a reset as follows. After rst_dsp_n or rst_half_n alone, a
-block that was in the mapper or in the chain is lost, and the DAC port stays
-quiet until the next complete block. After rst_rx_n alone, messages in the
+block that was in the mapper or in the chain is lost, the mapper waits for the
+next H0, and the DAC port stays quiet until the next complete block.
+rst_half_n leaves the bank state, b_last, the counts and SKEW as they are. After rst_rx_n alone, messages in the
 FIFO are lost. After rst_apb_n alone, an access that was in progress is
 abandoned, and a write that it carried may or may not take effect. A register
 access to a domain in reset completes with ``apb_pslverr``.

@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came from a later reading of the plan against the requirements.
+Each finding below holds a failing case of the plan as it was first written,
+the fix now in :doc:`specification`, and the bench run (``+test=NAME``) or
+flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With ``fr_ready`` high whenever a buffer is free, a framer that runs
+       ahead finishes a block every 66 to 68 clk_dsp cycles, each slot waits
+       for the one before, and latency climbs past 640 with a spread of up to
+       308 cycles. A pause shifts every later block.
+     - serious
+     - The engine paces its port: a block's last word waits 64 clk_half
+       cycles after the previous one, and the slot starts a fixed time after
+       it.
+     - ``pacing`` (random stalls and pauses, every block's latency equal),
+       ``workload`` (spread 0)
+   * - R2
+     - A read-modify-write per 16-bit field on the single-port bank drains
+       at most 521 M messages/s against 781 M/s in, so a full update
+       overflows the FIFO after about 96 messages, silently.
+     - serious
+     - Fields arrive in order and are staged in a 64-bit register, so one
+       whole-entry write serves four messages and the FIFO drains one
+       message per clk_dsp cycle. Overflows are counted and flagged.
+     - ``feedback`` (512 messages back to back, no loss), ``overflow``
+       (clk_dsp stopped, count and flag read)
+   * - R3
+     - Banks are undefined after power-up, a partial update is reverted at
+       the second swap, and after rst_dsp_n alone the bank select differs
+       from the other engines.
+     - serious
+     - Every update rewrites all 128 entries, loaded flags gate arming, no
+       bank is active after reset (pass-through), and the arm names the bank.
+     - ``swaps`` (pass-through first, two updates and swaps), ``reset_dsp``
+   * - R4
+     - A header that says only "data" makes the mapper code framer words into
+       the overlap of the first data block after a preamble, which must
+       repeat the preamble's tail. The mirror case fails the same way.
+     - serious
+     - The header gives the overlap and new kinds separately, with the
+       preamble block index.
+     - ``bursts``, compared with the model at every sample
+   * - R5
+     - The latency table was about 167 cycles short: an interleaved SDF
+       delays a block by 126 cycles of delay lines, and a natural-order read
+       from sample 9 as soon as sample 63 is written reads samples that are
+       not yet written.
+     - serious
+     - The table is recomputed, and the output read starts about 11 cycles
+       before the inverse transform's last write.
+     - ``workload`` (latency figure), every strict run (each sample against
+       the model)
+   * - R6
+     - "At or after within half of 4096" covers only 2048 blocks, so a number
+       armed 4 us ahead is read as passed and the engine swaps at once.
+     - serious
+     - Each engine swaps at its block b with (b - a) mod 65536 < 64. The
+       16-bit number allows arming 32767 blocks ahead, and a late arm is
+       refused.
+     - ``swaps`` (across the wrap, far ahead, already passed)
+   * - R7
+     - Engines meet the armed number over 64 blocks, so a message arriving
+       between the first and last engine's swap lands in different sets in
+       different engines.
+     - serious
+     - Each message names its bank, and messages for the active bank or
+       the bank of an armed swap are dropped and counted.
+     - ``swaps`` (messages for the armed bank after arming, DROP_ACTIVE)
+   * - R8
+     - Bins 0 and 32 are their own partners, so the other half of the entry
+       gives a wrong DC and Nyquist bin.
+     - minor
+     - The partner is bin (64 - k) mod 64, the same bin at k = 0 and 32.
+     - ``workload`` (non-zero B at bins 0 and 32)
+   * - R9
+     - Pilot slots make a data block shorter than 16 words, so a mapper that
+       expects 16 takes the next header as data.
+     - minor
+     - The word count is 2 + ceil(D/2), from the kinds and the pilot map.
+     - ``bursts`` (pilots in both sections, odd D)
+   * - R10
+     - A word or APB transfer can be accepted on the edge at which its
+       domain's reset asserts, and the framer then resumes mid-block.
+     - minor
+     - ``fr_ready`` and ``apb_pready`` are gated by the asynchronously
+       asserted synchronizer outputs, and the mapper drops words until
+       ``fr_first``.
+     - ``reset_half``, ``reset_all`` (reset in each cycle of a transfer)
+   * - R11
+     - With clk_rx stopped during rst_rx_n, the write pointer keeps its old
+       value and the read side can later see stale entries.
+     - minor
+     - The write side clears its pointer on every clk_rx edge while held and
+       can leave reset only on clk_rx edges, and the read side waits for the
+       write side's acknowledge.
+     - ``reset_rx`` (clk_rx stopped during the reset)
+   * - R12
+     - The band for the reorder, banks and equalizer is the densest, with
+       about 3.7 um of channel and over 60% of its free area used.
+     - minor
+     - Bands are sized from each unit's synthesized area and macros.
+     - placement check of the floorplan script, congestion at global route
+   * - R13
+     - Paths between clk_half and clk_dsp share no clock path, so the budget
+       is about 777 ps, not 800.
+     - minor
+     - The plan states 777 ps as the pipelining budget.
+     - placed timing at SS by path group
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After an odd number of swaps bank 1 is active everywhere. An engine
+       reset alone returns to bank 0 active with both banks unloaded, drops
+       the next update (for bank 0) and swaps to its empty bank 1, so it is
+       out of step after every later update, and status hides it.
+     - serious
+     - No bank is active after reset and both take messages. The arm names
+       the bank to activate, and SWAP_STATUS shows the active bank.
+     - ``reset_dsp``, ``swaps``
+   * - S2
+     - Arming 64 engines inside a 7.7 us window is not assured on a shared
+       bus. An engine armed after its block has passed swaps 4096 blocks
+       later, and status shows the expected number.
+     - serious
+     - H1 carries a 16-bit block number, compared in full. An arm whose block
+       is not after the last block seen is refused as late, and LAST_BLOCK
+       shows where the engine is.
+     - ``swaps`` (arm already passed)
+   * - S3
+     - The loaded flag stays set while a second update overwrites the shadow
+       bank, so software arms a half-written bank and the active set becomes
+       a mixture.
+     - serious
+     - The flag is cleared at an update's first message and set after its
+       last, arming an unloaded bank is refused, and messages for an armed
+       bank are dropped.
+     - ``swaps`` (update restarted while loaded, then arm refused)
+   * - S4
+     - A 16-bit header has no room for the preamble block index next to a
+       12-bit block number and two kinds.
+     - serious
+     - Two header words: H0 holds the kinds and a 6-bit preamble index, H1
+       the block number.
+     - ``bursts`` (several preamble indices)

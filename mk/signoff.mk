@@ -1,0 +1,43 @@
+# Sign-off runs and the CI sequence
+
+SIGNOFF_CONFIG := signoff/txdsp.toml
+SIGNOFF_JOBS ?= 4
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+.PHONY: ci ci-function ci-early signoff signoff-function signoff-early
+
+# Every check on the finished layout, then the project's own checks
+signoff: flow
+	$(SIGNOFF)
+	$(MAKE) --no-print-directory floorplan-check
+
+# Design and bench on the RTL alone
+signoff-function:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-function
+
+# Constraints and taps on the placed database
+signoff-early: flow-ci
+	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci-function
+
+ci-early:
+	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
+
+# Each step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := ci-function flow-ci ci-early floorplan-check
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "ci: $$step failed"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

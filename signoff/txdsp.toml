@@ -1,0 +1,86 @@
+# Rathlin-TXDSP sign-off configuration
+include = "signoff/txdsp.limits.toml"
+design = "design.json"
+
+# clk_half is divided from clk_dsp upstream and keeps its phase
+related_clocks = [["clk_dsp", "clk_half"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros: the kit's views with the project's behavioural models
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.sv"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_dsp_n", "rst_half_n", "rst_rx_n", "rst_apb_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_dsp_n", "rst_half_n", "rst_rx_n", "rst_apb_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives each reset straight to the flip-flops and holds it steady while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_feedback.u_fifo.u_write_pointer_sync.d", "u_feedback.u_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers between clk_rx and clk_dsp"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.half_request", "u_regs.dsp_request", "u_regs.rx_request", "u_regs_half.acknowledge", "u_regs_dsp.acknowledge", "u_regs_rx.acknowledge"]
+reason = "four-phase request and acknowledge of the register handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_half_reset_half.stage2", "u_half_reset_dsp.stage2", "u_dsp_reset_dsp.stage2", "u_rx_reset_rx.stage2", "u_rx_reset_dsp.stage2"]
+reason = "domain reset states seen on clk_apb for RESET_STATUS and PSLVERR, and the FIFO write side's reset acknowledge seen on clk_dsp"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.half_address", "u_regs.half_write", "u_regs.half_write_data", "u_regs.dsp_address", "u_regs.dsp_write", "u_regs.dsp_write_data", "u_regs.rx_write"]
+reason = "address, direction and write data held on clk_apb while the request is raised, and used once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs_half.read_data", "u_regs_dsp.read_data", "u_regs_rx.read_data"]
+reason = "read data held by the domain while it acknowledges, and taken on clk_apb once the synchronized acknowledge is seen"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement, and the scan ports stand in the RTL with scan_out tied low until then"
