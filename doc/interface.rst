@@ -85,7 +85,12 @@ domain's clock running.
 
 A transfer completes with ``apb_pslverr`` high, without effect and with read
 data 0, when its address is not in the map below, or when the target domain is
-in reset, either at the start or while the transfer waits. Writes to
+in reset, either at the start or while the transfer waits. The APB side sees a
+domain's reset through the domain's reset synchronizer and two more flip-flops
+on clk_apb, so a domain counts as in reset until up to 10 clk_apb cycles after
+its reset port is released. An access in that window, such as one in the first
+clk_apb cycle after the release, completes with ``apb_pslverr``, and later ones
+are served. RESET_STATUS shows the same window. Writes to
 read-only registers are ignored without an error.
 
 DAC port

@@ -156,6 +156,7 @@ module txdsp_tb;
   bit framer_done = 1'b0;
   bit feedback_done = 1'b0;
   int feedback_line = 0;
+  int script_line = 0;
   bit framer_accepted = 1'b0;
   bit replay_stop = 1'b0;
   bit replay_running = 1'b0;
@@ -174,6 +175,7 @@ module txdsp_tb;
   real last_block_reset_ns = -1.0e9;
   int apb_driver_resets = 0;
   longint release_apb_edge = 0;
+  longint apb_reset_release_edge = 0;
   int words_refused_in_reset = 0;
   int reset_edges_with_word = 0;
 
@@ -181,6 +183,7 @@ module txdsp_tb;
   bit apb_done = 1'b0;
   logic [31:0] apb_read_data = '0;
   bit apb_error = 1'b0;
+  int apb_wait_cycles = 0;
 
   // Framer acceptance
   longint h0_accepted = 0;
@@ -384,6 +387,7 @@ module txdsp_tb;
     end
     if (which[3]) begin
       rst_apb_n = 1'b1;
+      apb_reset_release_edge = apb_edges;
     end
   endfunction
 
@@ -466,7 +470,8 @@ module txdsp_tb;
 
   task automatic run_watchdog();
     #(watchdog_ns);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns", watchdog_ns));
+    fail($sformatf("watchdog: the run did not end within %0.0f ns (apb.hex line %0d, feedback.hex line %0d)",
+                   watchdog_ns, script_line, feedback_line + 1));
   endtask
 
   // Framer port, sampled just before each clk_half edge
@@ -922,6 +927,7 @@ module txdsp_tb;
     read_data = apb_read_data;
     error = apb_error;
     completed = 1'b1;
+    apb_wait_cycles = waited;
     apb_idle_bus();
   endtask
 
@@ -1002,6 +1008,8 @@ module txdsp_tb;
       mask = entry[63:32];
       data = entry[31:0];
       label = $sformatf("apb.hex line %0d", line + 1);
+      script_line = line + 1;
+      apb_wait_cycles = 0;
       case (operation)
         4'd0: begin
           apb_transfer(1'b1, address, data, read_data, error, completed);
@@ -1019,7 +1027,7 @@ module txdsp_tb;
             if (completed && !error && (read_data & mask) == (data & mask)) begin
               break;
             end
-            if (apb_edges - poll_start >= POLL_LIMIT) begin
+            if (apb_edges - poll_start >= longint'(POLL_LIMIT)) begin
               fail($sformatf("%s: register %03h still reads %08h, waiting for %08h under mask %08h",
                              label, address, read_data, data, mask));
             end
@@ -1071,6 +1079,12 @@ module txdsp_tb;
           fail($sformatf("%s: unknown operation %0d", label, operation));
         end
       endcase
+
+      // clk_apb registers complete in the first access cycle, once rst_apb_n's synchronizer has let go
+      if (operation <= 4'd2 && address < FRAMER_ERRORS && apb_wait_cycles != 0
+          && apb_edges - apb_reset_release_edge > 6) begin
+        fail($sformatf("%s: access to %03h took %0d access cycles", label, address, apb_wait_cycles + 1));
+      end
     end
   endtask
 
@@ -1086,7 +1100,7 @@ module txdsp_tb;
                        framer_done, feedback_line + 1, feedback_end + 1));
       end
     end
-    while (dsp_edges < last_accept_edge + QUIET_EDGES || dac_run_length != 0) begin
+    while (dsp_edges < last_accept_edge + longint'(QUIET_EDGES) || dac_run_length != 0) begin
       @(posedge clk_dsp);
     end
   endtask
@@ -1143,7 +1157,7 @@ module txdsp_tb;
     end else begin
       $display("%0d blocks, latency %0d to %0d clk_dsp cycles", pairs, lowest, highest);
     end
-    if (highest > LATENCY_LIMIT) begin
+    if (highest > longint'(LATENCY_LIMIT)) begin
       fail($sformatf("latency of %0d clk_dsp cycles, over %0d", highest, LATENCY_LIMIT));
     end
     if (highest != lowest) begin
@@ -1270,7 +1284,7 @@ module txdsp_tb;
       if (!error) begin
         break;
       end
-      if (apb_edges - release_apb_edge > SERVED_LIMIT) begin
+      if (apb_edges - release_apb_edge > longint'(SERVED_LIMIT)) begin
         fail($sformatf("%03h is still refused %0d clk_apb cycles after its domain's reset ended",
                        address, apb_edges - release_apb_edge));
       end
@@ -1292,7 +1306,7 @@ module txdsp_tb;
     if (first_word) begin
       framer_play(block_start[0], block_stop[0], 1'b0);
     end else begin
-      framer_offer(1'b0, random_word() & 16'hFFFF, -1);
+      framer_offer(1'b0, 16'(random_word()), -1);
     end
     stall_percent = stalls;
   endtask
@@ -1306,13 +1320,12 @@ module txdsp_tb;
 
   task automatic send_repeated(bit bank, int q, int count);
     repeat (count) begin
-      feedback_send(message(bank, q, random_word() & 16'hFFFF));
+      feedback_send(message(bank, q, 16'(random_word())));
     end
   endtask
 
   // rst_half_n alone
   task automatic half_sequences();
-    logic [31:0] value;
     write_register(ARM, 32'h8000_0000);
     resets_across_block(RESET_HALF, 27);
     resets_during_output(RESET_HALF);
@@ -1324,10 +1337,10 @@ module txdsp_tb;
     check_register(FRAMER_ERRORS, 32'hFFFF, 32'h1, "a word before H0 after rst_half_n is dropped and counted");
     word_after_half_reset(1'b1);
     settle();
+    check_register(FRAMER_ERRORS, 32'hFFFF, 32'h0, "an H0 in the first cycle after rst_half_n is taken");
 
     resets_across_transfer(RESET_HALF, PILOT_SPARE_WORD, 1'b1, 12, PILOT_SPARE_WORD);
     resets_across_transfer(RESET_HALF, FRAMER_ERRORS, 1'b0, 4, PILOT_SPARE_WORD);
-    read_register(PILOT_SPARE_WORD, value);
     framer_replay(2 * file_blocks);
     settle();
   endtask
