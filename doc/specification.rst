@@ -429,23 +429,31 @@ Latency
 -------
 
 Latency is counted in clk_dsp cycles from the clk_half edge that accepts a
-block's last word to the first clk_dsp edge at which ``dac_valid`` is high
-for that block. The planned steps are:
+block's last word to the first clk_dsp edge that samples ``dac_valid`` high
+for that block. Each unit's share is fixed by its pipeline:
 
-=============================================  =======
-step                                           cycles
-=============================================  =======
-last pair written, slot starts                 10
-assembly read, forward transform input         128
-forward transform delay lines and pipeline     146
-reorder, read after the last bin is written    129
-equalizer pipeline                             8
-inverse transform delay lines and pipeline     146
-output read start to first valid sample        about 37
-=============================================  =======
+=================================================  ======
+step                                               cycles
+=================================================  ======
+last word to the first sample at the forward        12
+transform (slot start 4 clk_half cycles after the
+last word, then the assembly read)
+forward transform: 126 cycles of delay lines, one   139
+cycle per butterfly, input register, two twiddle
+multiplies of three cycles each
+reorder, read after the last bin is written         132
+equalizer pipeline                                  9
+inverse transform                                   139
+output reorder read, rounding and skew delay to     128
+the first valid sample
+sampling edge of ``dac_valid``                      1
+total                                               560
+=================================================  ======
 
-The exact figure is set by the RTL's pipeline depths and recorded with the
-workload run. It must be constant, and at most 640.
+The output reads start 11 cycles before the inverse transform's last write,
+which is the earliest at which no read comes before its write (Y sample 15 is
+written in cycle 121 of the block and read in cycle 122). The total is 80
+cycles inside the limit of 640, and the workload run measures it.
 
 Clocks
 ------

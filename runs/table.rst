@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS in the functional
+mode with 5% OCV and the specification's uncertainty, hold at FF, both with
+ideal clocks until the clock-tree stage. Cell counts leave out taps and fill,
+as the sign-off command's ``placed_cells`` does, and include the 14 macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - W
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS / TNS (ps)
+     - overflow
+     - DRC
+     - std-cell area (um2)
+     - cells
+     - record
+   * - synth-w12
+     - 12
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,321
+     - 50,664
+     - :doc:`synth-w12`
+   * - place-w12
+     - 12
+     - detailed placement
+     - +46.1
+     - 0
+     - -11.3 / -1,026
+     - 0
+     - not run
+     - 6,788
+     - 49,168
+     - :doc:`place-w12`
+   * - place-w11
+     - 11
+     - detailed placement
+     - +36.2
+     - 0
+     - -10.8 / -1,114
+     - 0
+     - not run
+     - 6,326
+     - 45,331
+     - :doc:`place-w11`
