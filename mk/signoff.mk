@@ -4,12 +4,15 @@ SIGNOFF_CONFIG := signoff/txdsp.toml
 SIGNOFF_JOBS ?= 4
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
-.PHONY: ci ci-function ci-early signoff signoff-function signoff-early
+.PHONY: ci ci-function ci-early signoff signoff-run signoff-function signoff-early
 
-# Every check on the finished layout, then the project's own checks
+# Every check on the finished layout, then the project's own checks. With -k
+# each runs even when another fails, and the target fails if any did.
 signoff: flow
-	$(SIGNOFF)
-	$(MAKE) --no-print-directory floorplan-check
+	$(MAKE) --no-print-directory -k signoff-run floorplan-check checks
+
+signoff-run:
+	$(SIGNOFF) --out build/signoff/txdsp
 
 # Design and bench on the RTL alone
 signoff-function:
@@ -20,7 +23,7 @@ signoff-early: flow-ci
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff-ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci-function
 
 ci-early:
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)

@@ -44,7 +44,7 @@ OVERFLOW_EVENT = 2
 
 DESCRIPTIONS = {
     "workload": "sustained all-data blocks with pilots through a loaded random bank, run-ahead framer",
-    "bursts": "preamble, idle and data blocks, overlap kinds, odd D, aborts and stray framer words",
+    "bursts": "preamble, idle and data blocks, overlap kinds, odd D, aborts, stray framer words, pilot maps",
     "pacing": "run-ahead and paused framer, the same blocks as a plain run, for constant latency",
     "swaps": "pass-through after reset, arm refusals, cancel, far and wrapping swaps, drops",
     "feedback": "back-to-back full updates of both banks, abandoned update, no overflow",
@@ -395,6 +395,24 @@ def case_bursts(case):
         case.check(register)
     case.write(FRAMER_ERRORS, 0)
     case.check(FRAMER_ERRORS)
+
+    # Pilots in slot pairs 29 to 31 make slot pair 28 the second pair of the
+    # last word, with no data slot pair after it.
+    write_pilots(case, [29, 30, 31])
+    case.framer_wait(case.event())
+    case.block(next(block))
+    case.block(next(block))
+    case.block(next(block), IDLE, DATA)
+    case.block(next(block), PREAMBLE, DATA, 3)
+    case.wait_dac()
+
+    # no pilots at all: 32 data slot pairs and no fill
+    write_pilots(case, [])
+    case.framer_wait(case.event())
+    case.block(next(block))
+    case.block(next(block))
+    case.wait_dac()
+    case.check(BLOCK_COUNT)
 
 
 def case_pacing(case):

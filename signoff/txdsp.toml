@@ -2,6 +2,9 @@
 include = "signoff/txdsp.limits.toml"
 design = "design.json"
 
+# Each tool gets twice its usual time at about 50,000 cells.
+patience = 2
+
 # clk_half is divided from clk_dsp upstream and keeps its phase
 related_clocks = [["clk_dsp", "clk_half"]]
 
@@ -84,3 +87,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the scan ports stand in the RTL with scan_out tied low until then"
+
+# Coverage: code that no input reaches after reset
+[[coverage.exclude]]
+module = "mapper"
+text = ["default: begin"]
+reason = "state is cleared to WAIT_HEADER by reset and state_next takes only the five codes of state_t, so codes 5 to 7 never occur"
+
+[[coverage.exclude]]
+module = "regs_dsp"
+text = ["access_read_data = '0"]
+reason = "the APB decode passes only offsets 0x200 to 0x214 to clk_dsp, so the register address is never 6 or 7"

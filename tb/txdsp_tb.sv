@@ -151,6 +151,9 @@ module txdsp_tb;
   // The overflow run stops clk_dsp and clk_half when the feedback stream leaves this wait
   localparam int OVERFLOW_EVENT = 2;
 
+  // Messages sent with the FIFO full and clk_dsp held, enough to saturate the overflow count
+  localparam int OVERFLOW_BURST = 65536 + 64;
+
   // Stream state
   bit event_raised [256];
   bit framer_done = 1'b0;
@@ -167,6 +170,8 @@ module txdsp_tb;
   longint apb_edges = 0;
   bit clock_stop_request = 1'b0;
   int clock_stops = 0;
+  bit dsp_clock_hold = 1'b0;
+  bit dsp_clocks_held = 1'b0;
   bit rx_clock_hold = 1'b0;
 
   // Reset history
@@ -425,6 +430,11 @@ module txdsp_tb;
         #(CLOCK_STOP_NS);
         clock_stop_request = 1'b0;
         clock_stops++;
+      end
+      if (!half_phase && dsp_clock_hold) begin
+        dsp_clocks_held = 1'b1;
+        wait (!dsp_clock_hold);
+        dsp_clocks_held = 1'b0;
       end
       dsp_before_edge();
       if (!half_phase) begin
@@ -1345,6 +1355,49 @@ module txdsp_tb;
     settle();
   endtask
 
+  // clk_dsp and clk_half stopped low, between two clk_half cycles
+  task automatic hold_dsp_clocks();
+    dsp_clock_hold = 1'b1;
+    wait (dsp_clocks_held);
+  endtask
+
+  task automatic restart_dsp_clocks();
+    dsp_clock_hold = 1'b0;
+    wait (!dsp_clocks_held);
+  endtask
+
+  // A read cut by rst_dsp_n leaves its request raised. With clk_dsp and clk_half held after
+  // the release, only clk_rx leaves reset, and a clk_rx write in that time must not change
+  // the access that clk_dsp makes for the raised request once its clock runs again.
+  task automatic pending_access_with_clocks_held();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    write_register(SKEW, 32'h0000_3210);
+    fork
+      apb_transfer(1'b0, SKEW, '0, read_data, error, completed);
+      begin
+        #(1.75 * APB_PERIOD_NS - RESET_LEAD_NS);
+        assert_resets(RESET_DSP);
+      end
+    join
+    if (!completed || !error) begin
+      fail($sformatf("read of SKEW cut by rst_dsp_n in its first access cycle: %s", outcome_name(completed, error)));
+    end
+    #(reset_length(RESET_DSP));
+    hold_dsp_clocks();
+    release_resets(RESET_DSP);
+    apb_delay(4);
+    check_register(RESET_STATUS, 32'h7, 32'h3, "RESET_STATUS with clk_dsp and clk_half held after rst_dsp_n");
+    write_register(FIFO_OVERFLOW, 32'h0000_7654);
+    apb_delay(4);
+    restart_dsp_clocks();
+    release_apb_edge = apb_edges;
+    wait_served(SKEW);
+    check_register(SKEW, 32'hFFFF_FFFF, 32'h0, "SKEW after a read left raised by rst_dsp_n and a clk_rx write");
+    check_register(RESET_STATUS, 32'h7, 32'h0, "RESET_STATUS after the clocks restart");
+  endtask
+
   // rst_dsp_n alone
   task automatic dsp_sequences();
     write_register(ARM, 32'h8000_0000);
@@ -1362,6 +1415,7 @@ module txdsp_tb;
     apb_delay(4);
     resets_across_transfer(RESET_DSP, SKEW, 1'b1, 12, SKEW);
     resets_across_transfer(RESET_DSP, SKEW, 1'b0, 12, SKEW);
+    pending_access_with_clocks_held();
     write_register(SKEW, 32'h0);
     framer_replay(2 * file_blocks);
     settle();
@@ -1432,6 +1486,28 @@ module txdsp_tb;
     check_register(SWAP_STATUS, 32'h4 << bank, 32'h4 << bank, "bank loaded after rst_rx_n");
     stop_replay();
     settle();
+  endtask
+
+  // The overflow count saturates at 65535 while clk_dsp is held and the FIFO stays full.
+  // The 32 messages that fit are for the active bank, so they are dropped once clk_dsp runs.
+  task automatic overflow_saturation();
+    logic [31:0] status;
+    read_register(SWAP_STATUS, status);
+    if (!status[0]) begin
+      fail("the overflow case leaves no active bank");
+    end
+    write_register(DROP_ACTIVE, 32'h0);
+    write_register(FIFO_OVERFLOW, 32'h0);
+    hold_dsp_clocks();
+    for (int i = 0; i < OVERFLOW_BURST; i++) begin
+      feedback_send(message(status[1], i % 512, 16'(i)));
+    end
+    check_register(FIFO_OVERFLOW, 32'hFFFF_FFFF, 32'h8000_FFFF, "FIFO_OVERFLOW after a long burst into a full FIFO");
+    restart_dsp_clocks();
+    apb_delay(10);
+    check_register(DROP_ACTIVE, 32'hFFFF_FFFF, 32'd32, "messages held in a full FIFO");
+    write_register(FIFO_OVERFLOW, 32'hFFFF_FFFF);
+    check_register(FIFO_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "FIFO_OVERFLOW cleared after saturating");
   endtask
 
   // Random inputs with no reset, for the random start state
@@ -1512,6 +1588,7 @@ module txdsp_tb;
     resets_across_transfer(RESET_APB, SKEW, 1'b1, 12, SKEW);
     resets_across_transfer(RESET_APB, ARM, 1'b0, 4, SKEW);
     access_around_apb_reset();
+    apb_reset_in_scan_mode();
 
     // Random start state
     dac_checking = 1'b0;
@@ -1541,6 +1618,27 @@ module txdsp_tb;
     check_register(FIFO_OVERFLOW, 32'hFFFF_FFFF, 32'h0, "FIFO_OVERFLOW after the random start");
     framer_replay(2 * file_blocks);
     settle();
+  endtask
+
+  // With scan_mode high the synchronizers pass each reset straight through, so
+  // an access set up in the first clk_apb cycle after rst_apb_n completes at once.
+  task automatic apb_reset_in_scan_mode();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    scan_mode = 1'b1;
+    apb_step();
+    assert_resets(RESET_APB);
+    #(reset_length(RESET_APB));
+    apb_step();
+    release_resets(RESET_APB);
+    apb_transfer(1'b0, ID, '0, read_data, error, completed);
+    if (!completed || error || read_data[31:8] != 24'h545801 || apb_wait_cycles != 0) begin
+      fail($sformatf("read of ID right after rst_apb_n in scan mode: %s, %08h, %0d access cycles",
+                     outcome_name(completed, error), read_data, apb_wait_cycles + 1));
+    end
+    scan_mode = 1'b0;
+    apb_step();
   endtask
 
   // rst_apb_n held, then an access in its first cycle after release
@@ -1591,6 +1689,9 @@ module txdsp_tb;
              test_name, dac_blocks_checked, tag_mode ? dac_blocks_checked * BLOCK_SAMPLES : expect_index, dac_blocks_cut);
     if (test_name == "overflow" && clock_stops != 1) begin
       fail("the clocks were not stopped during the feedback burst");
+    end
+    if (test_name == "overflow") begin
+      overflow_saturation();
     end
     if (measure_latency) begin
       report_latency();
