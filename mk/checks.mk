@@ -1,0 +1,110 @@
+# The project's own sign-off checks, beside the sign-off command's
+
+CHECK_ODB ?= build/flow/final.odb
+CHECK_FLOORPLAN_ODB ?= build/flow/2_floorplan.odb
+CHECK_SPEF_DIR ?= build/signoff/txdsp/parasitics
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DIR ?= build/checks
+CHECK_TIMEOUT ?= 1800
+CHECKS := scan_shift xprop clock_skew utilization hold_cells slvt_share routing_layers
+CHECK_OPENROAD := openroad -no_init -threads 4 -exit
+CHECK_PYTHON := openroad -python -no_init -threads 4 -exit
+export CHECK_ODB CHECK_SPEF_DIR
+
+.PHONY: checks checks-faults $(addprefix check-,$(CHECKS))
+
+# Every check runs even when an earlier one misses, and the last line
+# counts them.
+checks:
+	@passed=0; missed=0; \
+	for name in $(CHECKS); do \
+	  if $(MAKE) --no-print-directory check-$$name; \
+	  then passed=$$((passed + 1)); \
+	  else missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "checks: $$passed passed, $$missed missed"; \
+	test $$missed -eq 0
+
+# Runs a check's commands with their output in a log and shows its verdict
+# line. A check without a PASS line, or with a failing command, misses.
+define check
+	@mkdir -p $(CHECK_DIR)/$(1)
+	@timeout $(CHECK_TIMEOUT) sh -c '$(2)' > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
+	if ! grep -E "^(PASS|MISS) $(1):" $(CHECK_DIR)/$(1).log; then \
+	  tail -n 20 $(CHECK_DIR)/$(1).log; \
+	  echo "MISS $(1): no verdict (exit $$status), see $(CHECK_DIR)/$(1).log"; \
+	  exit 1; \
+	fi; \
+	test $$status -eq 0 && grep -q "^PASS $(1):" $(CHECK_DIR)/$(1).log
+endef
+
+SCAN_DIR = $(CHECK_DIR)/scan_shift
+
+check-scan_shift:
+	$(call check,scan_shift,\
+	  $(CHECK_PYTHON) scripts/scan_chains.py $(CHECK_ODB) $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.args && \
+	  python3 scripts/cell_models.py $(SCAN_DIR)/cells.v $(SCAN_DIR)/netlist.v && \
+	  iverilog -g2012 -s scan_shift_tb -o $(SCAN_DIR)/shift.vvp \
+	    scripts/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v macros/*.sv && \
+	  vvp -n $(SCAN_DIR)/shift.vvp $$(cat $(SCAN_DIR)/chains.args))
+
+check-xprop:
+	$(call check,xprop,\
+	  python3 scripts/cell_models.py $(CHECK_DIR)/xprop/cells.v $(CHECK_RTL) && \
+	  iverilog -g2012 -s xprop_tb -o $(CHECK_DIR)/xprop/xprop.vvp \
+	    scripts/xprop_tb.sv $(CHECK_RTL) macros/*.sv $(CHECK_DIR)/xprop/cells.v && \
+	  vvp -n $(CHECK_DIR)/xprop/xprop.vvp)
+
+check-clock_skew:
+	$(call check,clock_skew,$(CHECK_OPENROAD) scripts/clock_skew.tcl)
+
+check-utilization:
+	$(call check,utilization,$(CHECK_PYTHON) scripts/utilization.py $(CHECK_FLOORPLAN_ODB) $(CHECK_ODB))
+
+check-hold_cells:
+	$(call check,hold_cells,\
+	  CHECK_REPORT=$(CHECK_DIR)/hold_cells/by_clock_pair.txt $(CHECK_OPENROAD) scripts/hold_cells.tcl)
+
+check-slvt_share:
+	$(call check,slvt_share,$(CHECK_PYTHON) scripts/slvt_share.py $(CHECK_ODB))
+
+check-routing_layers:
+	$(call check,routing_layers,$(CHECK_PYTHON) scripts/routing_layers.py $(CHECK_ODB))
+
+# Each check on a damaged copy of its input, where it must miss: a flop
+# whose scan enable is tied low, apb_pslverr without its reset, six delay
+# cells ahead of one clock pin, a tenth of the floorplan's cells removed,
+# flops named as hold cells, every cell swapped to SLVT, and a wire on M1
+FAULT_DIR := $(CHECK_DIR)/faults
+
+define make_fault
+	$(CHECK_PYTHON) scripts/check_faults.py $(1) $(2) $(FAULT_DIR)/$(1).odb > $(FAULT_DIR)/$(1).log 2>&1
+endef
+
+# A check that passes on its fault, or fails without its own MISS line, fails this target.
+define expect_miss
+	@if $(MAKE) --no-print-directory check-$(1) CHECK_DIR=$(FAULT_DIR) $(2); then \
+	  echo "checks-faults: $(1) passed on a damaged input"; \
+	  exit 1; \
+	fi; \
+	grep -q "^MISS $(1):" $(FAULT_DIR)/$(1).log
+endef
+
+checks-faults:
+	@mkdir -p $(FAULT_DIR)
+	$(call make_fault,scan_enable,$(CHECK_ODB))
+	$(call expect_miss,scan_shift,CHECK_ODB=$(FAULT_DIR)/scan_enable.odb)
+	sed -e '/^      pslverr <= 1.b0;$$/d' rtl/regs.sv > $(FAULT_DIR)/regs.sv
+	$(call expect_miss,xprop,CHECK_RTL="$(patsubst rtl/regs.sv,$(FAULT_DIR)/regs.sv,$(CHECK_RTL))")
+	$(call make_fault,clock_delay,$(CHECK_ODB))
+	$(call expect_miss,clock_skew,CHECK_ODB=$(FAULT_DIR)/clock_delay.odb)
+	$(call make_fault,small_netlist,$(CHECK_FLOORPLAN_ODB))
+	$(call expect_miss,utilization,CHECK_FLOORPLAN_ODB=$(FAULT_DIR)/small_netlist.odb)
+	$(call make_fault,hold_area,$(CHECK_ODB))
+	$(call expect_miss,hold_cells,CHECK_ODB=$(FAULT_DIR)/hold_area.odb)
+	$(call make_fault,slvt,$(CHECK_ODB))
+	$(call expect_miss,slvt_share,CHECK_ODB=$(FAULT_DIR)/slvt.odb)
+	$(call make_fault,m1_wire,$(CHECK_ODB))
+	$(call expect_miss,routing_layers,CHECK_ODB=$(FAULT_DIR)/m1_wire.odb)
+	@echo "checks-faults: every check missed on its damaged input"

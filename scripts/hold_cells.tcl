@@ -1,0 +1,114 @@
+# Hold-fixing cells against the standard-cell area, by clock pair and path kind
+set limit 0.10
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macros {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+set odb $::env(CHECK_ODB)
+set spef $::env(CHECK_SPEF_DIR)/FF.spef
+set report $::env(CHECK_REPORT)
+
+if {![file exists $odb]} {
+  puts "MISS hold_cells: $odb does not exist"
+  exit 1
+}
+
+foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_${date}.lib*]
+  }
+}
+foreach macro $macros {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+read_db $odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# scan_en is left free, as in the flow's hold repair, so that the shift
+# paths through hold cells are found as well.
+unset_case_analysis [get_ports scan_en]
+
+if {[file exists $spef] && [file mtime $spef] > [file mtime $odb]} {
+  read_spef $spef
+  set parasitics "extracted parasitics"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
+
+# Hold cells are the buffers that repair_timing -hold inserts, which it names
+# hold followed by a number. Taps, fill and decap cells are not counted as
+# standard-cell area.
+set cell_area 0
+set hold_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [lsearch -exact {CORE_WELLTAP CORE_SPACER} [$master getType]] >= 0} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    lappend hold_cells [list [$inst getName] $area]
+  }
+}
+if {$cell_area == 0} {
+  puts "MISS hold_cells: the database has no standard cells"
+  exit 1
+}
+
+# Each cell counts once, on the worst hold path through it at the fast
+# corner. A cell on no timed path is listed under none, with the flop paths.
+proc is_macro {point} {
+  set cell [get_cells -quiet -of_objects [get_pins -quiet [get_full_name $point]]]
+  return [expr {$cell ne "" && [string match fake* [get_property $cell ref_name]]}]
+}
+
+set hold_area 0
+set scan_cells 0
+set table [dict create]
+foreach entry $hold_cells {
+  lassign $entry name area
+  set hold_area [expr {$hold_area + $area}]
+  set path [lindex [find_timing_paths -through [get_pins -of_objects [get_cells $name] -filter "direction==output"] \
+    -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  if {$path eq ""} {
+    set key none
+    set kind flop
+  } else {
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    set key "[get_name [get_property $path startpoint_clock]] -> [get_name [get_property $path endpoint_clock]]"
+    set kind [expr {[is_macro $start] || [is_macro $end] ? "macro" : "flop"}]
+    if {[string match */SI [get_full_name $end]]} {
+      incr scan_cells
+    }
+  }
+  if {![dict exists $table $key]} {
+    dict set table $key {macro_count 0 macro_area 0 flop_count 0 flop_area 0}
+  }
+  dict with table $key {
+    incr ${kind}_count
+    set ${kind}_area [expr {[set ${kind}_area] + $area}]
+  }
+}
+
+# Report
+set out [open $report w]
+puts $out [format "%-22s %7s %10s %7s %10s %9s" "launch -> capture" "macro" "macro um2" "flop" "flop um2" "share %"]
+foreach key [lsort [dict keys $table]] {
+  dict with table $key {
+    puts $out [format "%-22s %7d %10.2f %7d %10.2f %9.2f" $key $macro_count $macro_area $flop_count $flop_area \
+      [expr {100 * ($macro_area + $flop_area) / $cell_area}]]
+  }
+}
+puts $out [format "%d hold cells, %d of them on paths that end at a scan input, standard-cell area %.1f um2, %s" \
+  [llength $hold_cells] $scan_cells $cell_area $parasitics]
+close $out
+puts [exec cat $report]
+
+set share [expr {$hold_area / $cell_area}]
+set verdict [expr {$share < $limit ? "PASS" : "MISS"}]
+puts [format "%s hold_cells: %d cells, %.1f um2, %.2f%% of the standard-cell area (limit under %.0f%%), %s" \
+  $verdict [llength $hold_cells] $hold_area [expr {100 * $share}] [expr {100 * $limit}] $report]
+exit [expr {$verdict eq "MISS"}]
