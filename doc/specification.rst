@@ -577,6 +577,19 @@ The power grid uses M1 and M2 followpins, M5 and M6 straps, and a mesh of M8
 (along the strip) and M9 (across it), whose M9 straps are the block's supply
 pins. Macro grids join each SRAM's M4 supply bars on M5. Signals use M2 to M7.
 
+Sign-off
+--------
+
+The block is signed off by the sign-off command on its own configuration,
+in both modes at SS, TT and FF with extracted parasitics. ``txdsp`` is one
+flat hard block with no hardened partition inside it, so there is no
+hierarchy to time flat: the command's timing of the flat layout is the whole
+timing of the block. The project's own scripts cover what the command does
+not measure: a scan shift through every chain of the scan netlist, a
+four-state simulation of the reset, the skew and insertion delay of clk_dsp
+and clk_half together, the utilization, the share of hold cells by clock pair,
+the share of SLVT cells and the use of M1 by signal wires.
+
 Unit interfaces
 ---------------
 

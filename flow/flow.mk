@@ -1,4 +1,4 @@
-# Physical flow, synthesis to detailed placement
+# Physical flow, synthesis to GDS
 
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 8
@@ -12,7 +12,7 @@ OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(NUM_THREADS) -exit
 FLOW_PLACED_ODB := $(FLOW_DIR)/6_place.odb
 
-.PHONY: synth floorplan place flow flow-ci floorplan-check FORCE
+.PHONY: synth floorplan place cts route gds flow flow-ci floorplan-check FORCE
 
 # A stage that fails leaves no output behind that looks up to date.
 .DELETE_ON_ERROR:
@@ -20,7 +20,10 @@ FLOW_PLACED_ODB := $(FLOW_DIR)/6_place.odb
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/7_detail.odb $(FLOW_DIR)/reports/placement.png
-flow: place
+cts: $(FLOW_DIR)/8_cts.odb
+route: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/routed.png
+flow: place gds
 flow-ci: $(FLOW_PLACED_ODB)
 
 floorplan-check: $(FLOW_PLACED_ODB)
@@ -113,3 +116,50 @@ $(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/7_detail.sha256 | $(FLOW_LIBS)
 
 $(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/7_detail.odb flow/image.py
 	$(call run_step,7_image,$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/7_detail.def $@)
+
+# 8. Clock trees and repair at both corners
+$(FLOW_DIR)/8_cts.sha256: $(FLOW_DIR)/7_detail.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/7_detail.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/cts.tcl)
+
+$(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.sha256 | $(FLOW_LIBS)
+	$(call run_step,8_cts,$(OPENROAD) flow/cts.tcl)
+
+# 9. Global route
+$(FLOW_DIR)/9_grt.sha256: $(FLOW_DIR)/8_cts.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/8_cts.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/global_route.tcl)
+
+$(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/9_grt.sha256 | $(FLOW_LIBS)
+	$(call run_step,9_grt,$(OPENROAD) flow/global_route.tcl)
+
+# 10. Detailed route
+$(FLOW_DIR)/10_drt.sha256: $(FLOW_DIR)/9_grt.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/9_grt.odb flow/load.tcl flow/detail_route.tcl)
+
+$(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
+	$(call run_step,10_drt,$(OPENROAD) flow/detail_route.tcl)
+	@grep "Number of violations" $(FLOW_DIR)/logs/10_drt.log | tail -n 1
+
+# 11. Filler cells, extraction and the final timing
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/10_drt.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/fill.tcl)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256 | $(FLOW_LIBS)
+	$(call run_step,11_fill,$(OPENROAD) flow/fill.tcl)
+
+# 12. GDS and a picture of the routed block
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb flow/gds.py
+	$(call run_step,12_gds,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $@)
+
+# Routing on M4 to M7, macros and the die
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/image.py
+	$(call run_step,12_image,$(PYTHON_EXE) flow/image.py $(FLOW_DIR)/final.def $@ 40,50,60,70,100,235)
+
+# Hand-off views: abstract, timing models, netlist, parasitics and constraints
+VIEWS_DIR := $(FLOW_DIR)/views
+
+.PHONY: views
+views: $(VIEWS_DIR)/slow.done $(VIEWS_DIR)/fast.done
+
+$(VIEWS_DIR)/%.done: $(FLOW_DIR)/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc | $(FLOW_LIBS)
+	$(call run_step,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	@touch $@

@@ -10,10 +10,13 @@ import kit
 
 WIDTH_PIXELS = 2400
 
-# Cell pins on M1, macros on M4, the M8 and M9 mesh, outlines and the die
-SHOWN_LAYERS = {19, 40, 80, 90, 100, 235}
-
 definition, picture = sys.argv[1], sys.argv[2]
+
+# Cell pins on M1, macros on M4, the M8 and M9 mesh, outlines and the die,
+# or the GDS layer numbers given after the picture's name
+SHOWN_LAYERS = {19, 40, 80, 90, 100, 235}
+if len(sys.argv) > 3:
+    SHOWN_LAYERS = {int(number) for number in sys.argv[3].split(",")}
 
 technology = db.Technology()
 technology.load(os.path.join(kit.PLATFORM, "KLayout", "asap7.lyt"))

@@ -62,6 +62,12 @@ foreach path [split [string trim [tee -q -s result.string select -list $top/c:*]
 }
 flatten -noscopeinfo
 
+# Register arrays are mapped to flops here, one register per element. The
+# memory passes in synth merge elements into wide words named after the first
+# (high_7[0] held four), and equivalence checks then pair the wrong registers.
+yosys proc
+memory -nowiden
+
 # Generic synthesis with fast carry chains and no generic ABC pass
 synth -top $top -noabc -extra-map $fast_carry
 opt -purge

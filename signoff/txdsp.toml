@@ -8,10 +8,14 @@ patience = 2
 # clk_half is divided from clk_dsp upstream and keeps its phase
 related_clocks = [["clk_dsp", "clk_half"]]
 
+# The flow's build folder; -D flow_dir=... judges another build of it
+[vars]
+flow_dir = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_dir/1_synth.v"
+odb = "$flow_dir/final.odb"
+gds = "$flow_dir/final.gds"
 
 # Modes
 [[mode]]
@@ -87,6 +91,17 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after global placement, and the scan ports stand in the RTL with scan_out tied low until then"
+
+# Inputs that the logic does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, so the byte offset within a word is ignored, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave takes a transfer up in the first cycle with psel high while it is idle, which is the setup cycle, and raises pready only in access cycles. APB3 holds psel, paddr, pwrite and pwdata steady until pready, so penable carries nothing that the slave needs"
 
 # Coverage: code that no input reaches after reset
 [[coverage.exclude]]

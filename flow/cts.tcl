@@ -1,0 +1,145 @@
+# Clock trees, then setup and hold repair at both corners
+source flow/load.tcl
+load_design $::env(FLOW_DIR)/7_detail.odb
+read_constraints
+set reports $::env(FLOW_DIR)/reports
+set block [ord::get_db_block]
+
+# Clock wires are estimated on M5, where the tree is routed, and signal
+# wires on M3, which carries most of them.
+set_wire_rc -clock -layer M5
+set_wire_rc -signal -layer M3
+
+# SRAM clock pins
+# The tree builder gives macros a tree of their own, which clocks them well
+# ahead of the flops that read them. Their pins are taken off before the tree
+# and hung on a leaf of the register tree after it.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
+
+# Trees
+# SLVT buffers keep the insertion of the long clk_dsp tree within 350 ps at
+# the slow corner.
+set clock_buffer BUFx12_ASAP7_75t_SL
+clock_tree_synthesis \
+  -buf_list $clock_buffer \
+  -root_buf $clock_buffer \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+
+# Leaf buffers of a clock: those that drive its register clock pins
+proc clock_leaves {clock} {
+  set leaves [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks $clock]] -filter "is_clock==1"] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  return [dict values $leaves]
+}
+
+# SRAM clock pins back on the register tree
+# Each SRAM gets a leaf buffer of its own for each clock, a sibling of the
+# nearest register leaf. Hung on that leaf instead, the two pins and their
+# wire slowed it by 20 to 50 ps.
+set sram_groups [dict create]
+foreach entry $sram_clock_pins {
+  lassign $entry iterm clock
+  dict lappend sram_groups [list [[$iterm getInst] getName] $clock] $iterm
+}
+set leaves_by_clock [dict create]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+set sram_leaf 0
+dict for {key iterms} $sram_groups {
+  lassign $key macro clock
+  if {![dict exists $leaves_by_clock $clock]} {
+    dict set leaves_by_clock $clock [clock_leaves $clock]
+  }
+  lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf [dict get $leaves_by_clock $clock] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  incr sram_leaf
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_${sram_leaf}_$clock]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_${sram_leaf}_$clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  puts [format "%s (%s) beside %s, %.1f um away" $macro $clock [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets follow the tree from here on.
+set ::clock_tree_built 1
+read_constraints
+
+# clk_half against clk_dsp
+# clk_half is divided from clk_dsp upstream and the two are timed on a common
+# origin, so their trees must end together. The clk_half tree has a fifteenth
+# of the sinks and fewer levels, so buffers of the tree's own kind are added
+# at its root until its mean arrival at the slow corner is within half a
+# stage of clk_dsp.
+set half_stage 12
+set root_delay 0
+while {[mean_clock_arrival clk_dsp slow] - [mean_clock_arrival clk_half slow] > $half_stage} {
+  incr root_delay
+  set root_net [[[ord::get_db_block] findBTerm clk_half] getNet]
+  lassign [[[lindex [$root_net getITerms] 0] getInst] getLocation] x y
+  insert_buffer -buffer_cell $clock_buffer -net [$root_net getName] \
+    -buffer_name clkdelay_${root_delay}_clk_half -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  estimate_parasitics -placement
+}
+puts "clk_half root delay: $root_delay buffers"
+read_constraints
+
+# Timing repair at both corners
+# The HB delay cells, barred with the other thin cells, are freed for hold.
+source flow/report.tcl
+set setup_margin 10
+set hold_margin 8
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement -max_displacement 20
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+
+# Reports
+report_slack_by_group $reports/cts_slack_by_group.txt
+report_clock_arrivals $reports/cts_clock_arrivals.txt
+report_hold_area $reports/cts_hold_area.txt
+tee -file $reports/cts_clock_skew.txt {report_clock_skew -setup -scenes slow}
+tee -append -file $reports/cts_clock_skew.txt {report_clock_skew -hold -scenes fast}
+tee -file $reports/cts_clock_latency.txt {report_clock_latency -scenes slow}
+tee -append -file $reports/cts_clock_latency.txt {report_clock_latency -scenes fast}
+tee -file $reports/cts_area.txt {report_design_area}
+
+write_db $::env(FLOW_DIR)/8_cts.odb

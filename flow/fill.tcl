@@ -1,0 +1,43 @@
+# Filler cells, then timing on extracted parasitics
+source flow/load.tcl
+source flow/report.tcl
+load_design $::env(FLOW_DIR)/10_drt.odb
+set ::clock_tree_built 1
+read_constraints
+set reports $::env(FLOW_DIR)/reports
+
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the wires. Each threshold voltage has its own, to match the
+# implant of its neighbours.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+
+# The router's checker, antennas and opens on the filled database
+check_antennas -report_file $reports/final_antennas.txt
+tee -file $reports/final_area.txt {report_design_area}
+tee -append -file $reports/final_area.txt {report_cell_usage}
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written first.
+write_db $::env(FLOW_DIR)/final.odb
+write_def $::env(FLOW_DIR)/final.def
+
+# ASAP7 has one set of extraction rules, read at both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_DIR)/final.spef
+read_spef -corner slow $::env(FLOW_DIR)/final.spef
+read_spef -corner fast $::env(FLOW_DIR)/final.spef
+
+report_slack_by_group $reports/final_slack_by_group.txt
+report_clock_arrivals $reports/final_clock_arrivals.txt
+report_hold_area $reports/final_hold_area.txt
+tee -file $reports/final_clock_skew.txt {report_clock_skew -setup -scenes slow}
+tee -append -file $reports/final_clock_skew.txt {report_clock_skew -hold -scenes fast}
+tee -file $reports/final_worst_setup.txt {report_checks -corner slow -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1}
+tee -file $reports/final_worst_hold.txt {report_checks -corner fast -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1}
