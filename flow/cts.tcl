@@ -40,13 +40,40 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# Leaf buffers of a clock: those that drive its register clock pins
+# Whether a buffer's input comes from the clock port through buffers and
+# inverters alone, with no clock gate on the way
+proc ungated {inst} {
+  set net [[$inst findITerm A] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+}
+
+# Leaf buffers of a clock: those that drive its register clock pins. A leaf
+# behind a clock gate runs only while the gate is open, so an SRAM is never
+# hung there.
 proc clock_leaves {clock} {
   set leaves [dict create]
   foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock [get_clocks $clock]] -filter "is_clock==1"] {
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set leaves [[$driver getInst] getName] [$driver getInst]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm A] ne "NULL" && [ungated $inst]} {
+      dict set leaves [$inst getName] $inst
     }
   }
   return [dict values $leaves]

@@ -1,6 +1,6 @@
-# README picture, reduced from the flow's layout picture
+# README picture, reduced from the flow's picture of the routed block
 
 .PHONY: images
 
-images: place
-	convert $(FLOW_DIR)/reports/placement.png -resize 900x -colors 32 PNG8:doc/images/placement.png
+images: gds
+	convert $(FLOW_DIR)/reports/routed.png -resize 900x -colors 32 PNG8:doc/images/routed.png

@@ -2,8 +2,9 @@ Runs
 ====
 
 One row per run that decided something. Setup is at SS in the functional
-mode with 5% OCV and the specification's uncertainty, hold at FF, both with
-ideal clocks until the clock-tree stage. Cell counts leave out taps and fill,
+mode with 5% OCV and the specification's uncertainty, hold at FF. Placement
+rows use ideal clocks and estimated parasitics; rows that reached GDS give
+the sign-off command's own figures, with extracted parasitics. Cell counts leave out taps and fill,
 as the sign-off command's ``placed_cells`` does, and include the 14 macros.
 
 .. list-table::
@@ -53,3 +54,36 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 6,326
      - 45,331
      - :doc:`place-w11`
+   * - route-1
+     - 12
+     - GDS, whole sign-off run
+     - +31.3
+     - 0
+     - +2.4 / 0
+     - 0
+     - 158
+     - 6,942
+     - 50,981
+     - :doc:`route-1`
+   * - route-2
+     - 12
+     - GDS, whole sign-off run
+     - +31.6
+     - 0
+     - +0.4 / 0
+     - 0
+     - 0
+     - 7,043
+     - 
+     - :doc:`route-2`
+   * - final-a
+     - 12
+     - GDS, whole sign-off run
+     - +32.9
+     - 0
+     - +1.4 / 0
+     - 0
+     - 0
+     - 7,008
+     - 51,118
+     - :doc:`final-a`
