@@ -87,3 +87,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,008
      - 51,118
      - :doc:`final-a`
+   * - final-b
+     - 12
+     - GDS, whole sign-off run
+     - +34.6
+     - 0
+     - -3.7 / -4.0
+     - 0
+     - 0
+     - 7,009
+     - 51,131
+     - :doc:`final-b`

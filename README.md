@@ -9,46 +9,65 @@ drives four 8-bit DAC codes. It is one flat hard block in ASAP7 at 1.0417 GHz
 with 14 SRAM macros, a 12-bit transform word and four clocks, timed in a
 functional and a scan-shift mode.
 
-![Placed block, west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/placement.png)
+![Routed block, west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed.png)
 
-The picture is the placed block (run place-w12), made by `flow/image.py` and
-reduced by `make images`.
+The picture is the routed block of run final-b, made by `flow/image.py`
+and reduced by `make images`.
 
 ## Targets and results
 
-Setup is at SS (0.63 V, 100 C) in the functional mode with 5% OCV and the
-specification's uncertainty. Figures before the clock tree use ideal clocks
-and placement-estimated parasitics, and SRAM timing rests on typical-only
-views, so they are estimates.
+Timing is from the sign-off command on the routed layout with extracted
+parasitics, at SS (0.63 V, 100 C), TT and FF, in both modes, with 5% OCV and
+the specification's uncertainty. The SRAMs have typical-only views, so every
+figure that rests on their timing or power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | bench workload |
-| latency spread | 0 | 0 | bench workload, pacing |
-| bench runs | all pass | 12 of 12 | sign-off function group |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | sign-off function group |
-| size | about 50,000 placed cells | 49,168 (52,628 with taps) | place-w12 |
-| setup WNS, placed | no worse than -48 ps | +46.1 ps | place-w12 |
-| hold, every corner | no violation | -11.3 ps at FF before the tree, not repaired | place-w12 |
-| starting utilization | 52% | 52.1% (55% placed) | place-w12 |
-| SLVT share | at most 35% | 16.5% | place-w12 |
-| global-route overflow | 0 | 0 | place-w12 |
-| hold cells | under 10% of std-cell area | not measured yet | |
-| skew clk_dsp with clk_half | 80 ps | not measured yet | |
-| insertion delay | 350 ps each | not measured yet | |
-| signals on M2 to M7 | | not routed yet | |
-| static IR drop | 3% per rail | not run | |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | final-b, bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | final-b, bench workload |
+| latency spread | 0 | 0 | final-b, bench workload and pacing |
+| setup, both modes, every corner | no violation | +34.6 ps at SS (func) | final-b |
+| hold, both modes, every corner | no violation | **-3.7 ps at FF, 2 endpoints (open)** | final-b |
+| hold cells | under 10% of std-cell area | 1.36% (933 cells, 95.2 um2) | final-b, `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS, 51 at FF | final-b, `make checks` |
+| insertion delay | 350 ps each | at most 282 ps (SS) | final-b, `make checks` |
+| SLVT share | at most 35% | 18.4% | final-b, `make checks` |
+| starting utilization | 52% | 52.4% (56.8% final) | final-b, `make checks` |
+| signals on M2 to M7, M8 and M9 for power | | no signal on M1, M8 or M9 | final-b, routing check and `make checks` |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | final-b |
+| DRC and LVS | clean | clean (SRAMs are LEF-only) | final-b |
+| size | about 50,000 placed cells | 51,131 | final-b |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 12 of 12, 100%, 28/30 and 20/20 | final-b |
+
+Hold cells by clock pair and the worst paths of every mode and corner are in
+`runs/final-b.rst` and `runs/route-1.rst`.
 
 ## Status
 
-Closed: the specification, the interface and the review table (`doc/`), the
-reference model and its cases, the RTL of every unit at full size, the bench
-(12 runs), constraints for both modes, and the flow through detailed placement
-with scan flops stitched into 8 chains.
+The block is **not signed off**. The whole sign-off run on the routed GDS
+(final-b) passed every check but one: hold at FF misses by 3.7 ps on two
+endpoints, the clk_half phase flop sampled on clk_dsp in the assembly, in both
+modes. That item stands in `signoff/pending`. The fix is a hold ECO on the
+routed database as a scripted stage of the flow, which has not landed yet.
 
-Open: the clock trees, hold repair, routing, GDS and a whole sign-off run.
-The block is not signed off.
+Closed: the specification, interface, integration notes and review table
+(`doc/`), the reference model and its 12 cases, the RTL at full size (W = 12),
+the bench, constraints for both modes, and the flow from synthesis through
+clock trees, routing, fill and GDS, with scan in 8 chains stitched by location
+and the project's own checks, all passing on final-b.
+
+RTL freeze: the RTL was frozen at commit 667f6bb, the one that landed it; no
+RTL file has changed since. From here an RTL change needs a reason from a
+report, a review or a failing test. The frozen outline, from the floorplan
+script at 52% starting utilization on the frozen RTL and synthesis script, is:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| die | 294.678 | 68.850 | 20,288.6 |
+| core | 290.358 | 64.530 | 18,736.8 |
+
+The block is flat, with no hardened partition inside it, so its sign-off
+timing is already flat timing.
 
 ## Running it
 
@@ -56,27 +75,34 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/txdsp.toml --only lock,design,bench,mutants`, the
-flow through global placement, `signoff run --early` on the placed database
-and the floorplan and scan check (`flow/check_floorplan.py`). `make place`
-runs the flow through detailed placement into `build/flow/`, and
-`make signoff` runs the whole sign-off.
+It runs `signoff run signoff/txdsp.toml --only lock,design,bench,coverage,mutants`,
+the flow through global placement, `signoff run --early` on the placed
+database, and the floorplan and scan check (`flow/check_floorplan.py`).
+`make place` runs the flow through detailed placement and `make gds` through
+the GDS, all into `build/flow/`. `make signoff` rebuilds from a clean checkout
+through the GDS, then runs the whole sign-off and the project's own checks
+(`make checks`: scan shift through every chain, four-state reset simulation,
+clock skew and insertion, utilization, hold-cell share by clock pair, SLVT
+share and M1 use). `make views` writes the hand-off views (LEF, Liberty per
+corner, netlist, SPEF and SDC); its script ran on route-2's database, and
+the make target itself has not been run.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose verdict is the project's sign-off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout and the ASAP7 kit with its
-OpenROAD-flow-scripts platform in `$FLOW_HOME`.
+Verilator, Icarus Verilog, KLayout, ImageMagick (`make images` only) and the
+ASAP7 kit with its OpenROAD-flow-scripts platform in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` |
-| `flow/` | synthesis, floorplan, power grid, scan and placement stages |
-| `signoff/` | sign-off configuration and the locked limits |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and records |
