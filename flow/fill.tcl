@@ -1,7 +1,7 @@
 # Filler cells, then timing on extracted parasitics
 source flow/load.tcl
 source flow/report.tcl
-load_design $::env(FLOW_DIR)/10_drt.odb
+load_design $::env(FLOW_DIR)/10_eco.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $::env(FLOW_DIR)/reports

@@ -139,9 +139,18 @@ $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_drt,$(OPENROAD) flow/detail_route.tcl)
 	@grep "Number of violations" $(FLOW_DIR)/logs/10_drt.log | tail -n 1
 
+# 10b. Hold ECO on the routed database
+$(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/10_drt.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
+	$(call run_step,10_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run_step,10_eco,$(OPENROAD) flow/eco_hold.tcl)
+	@grep -E "delay cells inserted|Number of violations" $(FLOW_DIR)/logs/10_eco.log | tail -n 2
+
 # 11. Filler cells, extraction and the final timing
-$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/10_drt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/fill.tcl)
+$(FLOW_DIR)/final.sha256: $(FLOW_DIR)/10_eco.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/10_eco.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/fill.tcl)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256 | $(FLOW_LIBS)
 	$(call run_step,11_fill,$(OPENROAD) flow/fill.tcl)

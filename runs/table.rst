@@ -98,3 +98,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,009
      - 51,131
      - :doc:`final-b`
+   * - eco-1
+     - 12
+     - GDS, hold ECO, whole sign-off run
+     - +34.6
+     - 0
+     - -0.3 / -0.3
+     - 0
+     - 0
+     - 7,012
+     - 51,179
+     - :doc:`eco-1`

@@ -1,0 +1,91 @@
+# Hold ECO on the routed database
+# The last hold misses after routing are a few picoseconds at FF on short
+# paths, so each such endpoint gets one delay cell in front of its pin and
+# only the touched nets are routed again.
+source flow/load.tcl
+load_design $::env(FLOW_DIR)/10_drt.odb
+set ::clock_tree_built 1
+read_constraints
+set reports $::env(FLOW_DIR)/reports
+
+# Timing on the parasitics extracted from this database by eco_extract.tcl,
+# as the final stage and sign-off see it. Extraction drops the router's
+# patches, so it runs in a session of its own.
+set spef $::env(FLOW_DIR)/10_eco_before.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# Endpoints within the margin at FF, and the setup slack they can give up.
+# The margin covers the difference seen between this timing and sign-off's
+# (u_equalizer.block[3][6] read +7.9 ps here and -0.3 ps there in final-b).
+set hold_margin 8.0
+set setup_reserve 100.0
+set delay_cell HB1xp67_ASAP7_75t_R
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Path objects do not outlive the next timing query, so the endpoints and
+# their hold slack are taken first and their setup slack after.
+set misses {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  lappend misses [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+
+# Port delays count from a register at the mean clock arrival. Sign-off
+# picks that register at each corner, and at FF its pick arrived 19 ps
+# earlier than this session's (eco-1: scan_in[1] read +18.3 ps here and
+# -0.3 ps there), so paths from input ports get that much more margin.
+set port_margin [expr {$hold_margin + 20.0}]
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $port_margin] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[lsearch -exact -index 0 $misses $name] < 0} {
+    lappend misses [list $name [get_property $path slack]]
+  }
+}
+set endpoints {}
+foreach miss $misses {
+  lassign $miss name hold
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_reserve} {
+    puts [format "skipped %s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
+    continue
+  }
+  lappend endpoints $pin
+  puts [format "delay cell at %s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
+}
+
+# Edits inside an incremental routing session. The routed cells are locked
+# while the new ones are legalized, so that no existing wire goes stale.
+set block [ord::get_db_block]
+set routed_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend routed_cells $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_route -start_incremental
+set count 0
+foreach pin $endpoints {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set old_net [$db_pin getNet]
+  lassign [$db_pin getAvgXY] found x y
+  incr count
+  insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $pin]] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  if {[$old_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$old_net getWire]
+  }
+}
+puts "delay cells inserted: $count"
+detailed_placement
+foreach inst $routed_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+connect_supplies
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+write_db $::env(FLOW_DIR)/10_eco.odb
