@@ -75,7 +75,7 @@ proc report_hold_area {file} {
     }
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[string match hold* [$inst getName]] || [string match eco_hold_* [$inst getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }

@@ -2,16 +2,16 @@ name,figure,value
 txdsp,bench_block_cycles,128
 txdsp,bench_latency_cycles,560
 txdsp,bench_latency_spread_cycles,0
-txdsp,cell_area_um2,7011.71
+txdsp,cell_area_um2,7013.23
 txdsp,core_area_um2,18736.8
 txdsp,die_area_um2,20288.6
 txdsp,excepted_endpoints,2610
 txdsp,exceptions,34
-txdsp,hold_slack_ns,-0.00033
+txdsp,hold_slack_ns,0.007833
 txdsp,max_delays_ns,14.16
 txdsp,period_ns,0.96
 txdsp,power_mw,138.424
-txdsp,setup_slack_ns,0.034565
+txdsp,setup_slack_ns,0.034544
 txdsp,synth_cells,50507
 txdsp,timed_endpoints,26111
-txdsp,wire_length_um,245892
+txdsp,wire_length_um,245900

@@ -109,3 +109,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,012
      - 51,179
      - :doc:`eco-1`
+   * - eco-2
+     - 12
+     - GDS, hold ECO, whole sign-off run: PASS
+     - +34.5
+     - 0
+     - +7.8 / 0
+     - 0
+     - 0
+     - 7,013
+     - 51,205
+     - :doc:`eco-2`

@@ -37,7 +37,8 @@ if {[file exists $spef] && [file mtime $spef] > [file mtime $odb]} {
 }
 
 # Hold cells are the buffers that repair_timing -hold inserts, which it names
-# hold followed by a number. Taps, fill and decap cells are not counted as
+# hold followed by a number, and the delay cells of the hold ECO, named
+# eco_hold_ and a number. Taps, fill and decap cells are not counted as
 # standard-cell area.
 set cell_area 0
 set hold_cells {}
@@ -48,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^(hold\d+|eco_hold_\d+)$} [$inst getName]]} {
     lappend hold_cells [list [$inst getName] $area]
   }
 }

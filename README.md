@@ -11,7 +11,7 @@ functional and a scan-shift mode.
 
 ![Routed block, west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed.png)
 
-The picture is the routed block of run final-b, made by `flow/image.py`
+The picture is the routed block of run eco-2, made by `flow/image.py`
 and reduced by `make images`.
 
 ## Targets and results
@@ -23,38 +23,44 @@ figure that rests on their timing or power is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | final-b, bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | final-b, bench workload |
-| latency spread | 0 | 0 | final-b, bench workload and pacing |
-| setup, both modes, every corner | no violation | +34.6 ps at SS (func) | final-b |
-| hold, both modes, every corner | no violation | **-3.7 ps at FF, 2 endpoints (open)** | final-b |
-| hold cells | under 10% of std-cell area | 1.36% (933 cells, 95.2 um2) | final-b, `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS, 51 at FF | final-b, `make checks` |
-| insertion delay | 350 ps each | at most 282 ps (SS) | final-b, `make checks` |
-| SLVT share | at most 35% | 18.4% | final-b, `make checks` |
-| starting utilization | 52% | 52.4% (56.8% final) | final-b, `make checks` |
-| signals on M2 to M7, M8 and M9 for power | | no signal on M1, M8 or M9 | final-b, routing check and `make checks` |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | final-b |
-| DRC and LVS | clean | clean (SRAMs are LEF-only) | final-b |
-| size | about 50,000 placed cells | 51,131 | final-b |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 12 of 12, 100%, 28/30 and 20/20 | final-b |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | eco-2 |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | eco-2, bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | eco-2, bench workload |
+| latency spread | 0 | 0 | eco-2, bench workload and pacing |
+| setup, both modes, every corner | no violation | +34.5 ps at SS (func) | eco-2 |
+| hold, both modes, every corner | no violation | +7.8 ps worst (FF) | eco-2 |
+| hold cells | under 10% of std-cell area | 1.42% (1,007 cells, 99.5 um2) | eco-2, `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS, 51 at FF | eco-2, `make checks` |
+| insertion delay | 350 ps each | at most 282 ps (SS) | eco-2, `make checks` |
+| SLVT share | at most 35% | 18.4% | eco-2, `make checks` |
+| starting utilization | 52% | 52.4% (56.8% final) | eco-2, `make checks` |
+| signals on M2 to M7, M8 and M9 for power | | no signal on M1, M8 or M9 | eco-2, routing check and `make checks` |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | eco-2 |
+| DRC and LVS | clean | clean (SRAMs are LEF-only) | eco-2 |
+| size | about 50,000 placed cells | 51,205 | eco-2 |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 12 of 12, 100%, 28/30 and 20/20 | eco-2 |
 
-Hold cells by clock pair and the worst paths of every mode and corner are in
-`runs/final-b.rst` and `runs/route-1.rst`.
+Hold cells by clock pair are in `runs/eco-2.rst`, and the worst paths of
+every mode and corner of the first full run in `runs/route-1.rst`.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the routed GDS
-(final-b) passed every check but one: hold at FF misses by 3.7 ps on two
-endpoints, the clk_half phase flop sampled on clk_dsp in the assembly, in both
-modes. That item stands in `signoff/pending`. The fix is a hold ECO on the
-routed database as a scripted stage of the flow, which has not landed yet.
+The whole sign-off run on the routed GDS of eco-2 gave SIGNOFF PASS, and
+the project's own checks pass on the same database, so the block is signed
+off in the frozen outline. Hold was closed by a scripted ECO stage on the
+routed database (`flow/eco_hold.tcl`), which `make` runs after detailed
+routing. `signoff/pending` is empty and has been removed.
 
 Closed: the specification, interface, integration notes and review table
 (`doc/`), the reference model and its 12 cases, the RTL at full size (W = 12),
 the bench, constraints for both modes, and the flow from synthesis through
 clock trees, routing, fill and GDS, with scan in 8 chains stitched by location
-and the project's own checks, all passing on final-b.
+and the project's own checks, all passing on eco-2.
+
+Open: `make signoff` has not been run end to end from a clean checkout (its
+stages were run one by one into the build folder), and `make views` has not
+been run through make (its script ran on route-2's database). The frozen
+outline is stated here but is not part of the locked limits.
 
 RTL freeze: the RTL was frozen at commit 667f6bb, the one that landed it; no
 RTL file has changed since. From here an RTL change needs a reason from a
