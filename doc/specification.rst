@@ -548,10 +548,24 @@ are stitched.
 Floorplan
 ---------
 
-The core is (standard-cell area + 3,532 um2 of macros) / 0.52 at the first
-synthesis, 4.5 times as wide as it is tall. Data flows from west to east, and
-the floorplan script sizes each band from its unit's synthesized area and
-macros.
+The outline is frozen. It was derived once, at RTL freeze, from the frozen
+netlist: the core is (standard-cell area + 3,532 um2 of macros) / 0.52, 4.5
+times as wide as it is tall, rounded down to whole rows and sites. Macro
+halos count as free area in that figure. The floorplan script now places the
+frozen figures and no longer derives them, so a change of synthesis cannot
+move the outline:
+
+=====  ==========  ===========  ==========
+       width (um)  height (um)  area (um2)
+=====  ==========  ===========  ==========
+die    294.678     68.850       20,288.6
+core   290.358     64.530       18,736.8
+=====  ==========  ===========  ==========
+
+The core sits 2.16 um inside the die on every side. The floorplan check fails
+when a placed database's die or core differs from these figures. Data flows
+from west to east, and the floorplan script sizes each band from its unit's
+synthesized area and macros.
 
 ==================  ==========================================================
 band (from west)    contents

@@ -4,8 +4,13 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
+# Frozen outline in um, from the specification's floorplan section
+FROZEN_DIE = (0.0, 0.0, 294.678, 68.850)
+FROZEN_CORE = (2.160, 2.160, 292.518, 66.690)
+OUTLINE_TOLERANCE_UM = 0.001
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 MACRO_AREA_UM2 = 3532.0
@@ -52,8 +57,18 @@ core = block.getCoreArea()
 core_box = (um(core.xMin()), um(core.yMin()), um(core.xMax()), um(core.yMax()))
 core_width = core_box[2] - core_box[0]
 core_height = core_box[3] - core_box[1]
+die = block.getDieArea()
+die_box = (um(die.xMin()), um(die.yMin()), um(die.xMax()), um(die.yMax()))
 
-# Utilization at the floorplan, from the synthesized cell area
+# The outline frozen at RTL freeze
+for name, box, frozen in (("die", die_box, FROZEN_DIE), ("core", core_box, FROZEN_CORE)):
+    text = " ".join(f"{value:.3f}" for value in box)
+    print(f"{name} {text} um")
+    if any(abs(value - target) > OUTLINE_TOLERANCE_UM for value, target in zip(box, frozen)):
+        miss(f"{name} is {text} um, not the frozen {' '.join(f'{value:.3f}' for value in frozen)} um")
+
+# Utilization at the floorplan, from the synthesized cell area: cells and
+# macros over the core area, with the macro halos counted as free area
 with open(f"{flow_dir}/1_synth_units.tsv") as report:
     cell_area = sum(float(row["area_um2"]) for row in csv.DictReader(report, delimiter="\t"))
 utilization = (cell_area + MACRO_AREA_UM2) / (core_width * core_height)
@@ -202,7 +217,15 @@ for net in block.getNets():
         if straps != SUPPLY_LAYERS:
             miss(f"supply net {net.getName()} has straps on {sorted(straps)}, not {sorted(SUPPLY_LAYERS)}")
     elif net.getWire() is not None:
-        layers = {shape.getTechLayer().getName() for shape in net.getWire().getShapes() if not shape.isVia()}
+        layers = set()
+        paths = odb.dbWirePathItr()
+        paths.begin(net.getWire())
+        path = odb.dbWirePath()
+        step = odb.dbWirePathShape()
+        while paths.getNextPath(path):
+            while paths.getNextShape(step):
+                if not step.shape.isVia():
+                    layers.add(step.layer.getName())
         if layers & {"M1", "M8", "M9"}:
             miss(f"signal net {net.getName()} is routed on {sorted(layers & {'M1', 'M8', 'M9'})}")
 for name in ("VDD", "VSS"):

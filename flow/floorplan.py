@@ -12,9 +12,11 @@ from openroad import Design, Tech
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import kit
 
-# Outline
-UTILIZATION = 0.52
-ASPECT = 4.5
+# Outline: frozen at RTL freeze, from 52% starting utilization of the frozen
+# netlist (the specification's floorplan section). Macro halos count as free
+# area in that figure. A change of synthesis no longer moves the outline.
+CORE_WIDTH_UM = 290.358
+CORE_HEIGHT_UM = 64.530
 MACRO_AREA_UM2 = 3532.0
 DIE_MARGIN_UM = 2.16
 
@@ -108,12 +110,16 @@ with open(f"{flow_dir}/1_synth_units.tsv") as report:
 cell_area = sum(unit_area.values())
 
 # Outline
-core_area = (cell_area + MACRO_AREA_UM2) / UTILIZATION
-core_height = snap_down(math.sqrt(core_area / ASPECT), kit.ROW_HEIGHT_UM)
-core_width = snap_down(ASPECT * core_height, kit.SITE_WIDTH_UM)
+core_width = CORE_WIDTH_UM
+core_height = CORE_HEIGHT_UM
 die = (0.0, 0.0, core_width + 2 * DIE_MARGIN_UM, core_height + 2 * DIE_MARGIN_UM)
 core = (DIE_MARGIN_UM, DIE_MARGIN_UM, DIE_MARGIN_UM + core_width, DIE_MARGIN_UM + core_height)
-print(f"cell area {cell_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um")
+if abs(core_height / kit.ROW_HEIGHT_UM - round(core_height / kit.ROW_HEIGHT_UM)) > 1e-6:
+    failures.append(f"core height {core_height} um is not a whole number of rows")
+if abs(core_width / kit.SITE_WIDTH_UM - round(core_width / kit.SITE_WIDTH_UM)) > 1e-6:
+    failures.append(f"core width {core_width} um is not a whole number of sites")
+print(f"cell area {cell_area:.1f} um2, core {core_width:.3f} x {core_height:.3f} um,"
+      f" starting utilization {(cell_area + MACRO_AREA_UM2) / (core_width * core_height):.3f}")
 
 design.evalTclString(
     f"initialize_floorplan -site {kit.SITE}"

@@ -2,6 +2,8 @@
 
 SIGNOFF_CONFIG := signoff/txdsp.toml
 SIGNOFF_JOBS ?= 4
+# Extra flags for the whole run, such as --record or --release
+SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: ci ci-function ci-early signoff signoff-run signoff-function signoff-early
@@ -12,7 +14,7 @@ signoff: flow
 	$(MAKE) --no-print-directory -k signoff-run floorplan-check checks
 
 signoff-run:
-	$(SIGNOFF) --out build/signoff/txdsp
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp
 
 # Design and bench on the RTL alone
 signoff-function:

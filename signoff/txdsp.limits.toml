@@ -110,3 +110,8 @@ max = 640
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# Frozen outline: 294.678 um x 68.850 um, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 20289
