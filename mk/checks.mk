@@ -33,7 +33,7 @@ define check
 	@timeout $(CHECK_TIMEOUT) sh -c '$(2)' > $(CHECK_DIR)/$(1).log 2>&1; status=$$?; \
 	if ! grep -E "^(PASS|MISS) $(1):" $(CHECK_DIR)/$(1).log; then \
 	  tail -n 20 $(CHECK_DIR)/$(1).log; \
-	  echo "MISS $(1): no verdict (exit $$status), see $(CHECK_DIR)/$(1).log"; \
+	  echo "MISS $(1), no verdict (exit $$status), see $(CHECK_DIR)/$(1).log"; \
 	  exit 1; \
 	fi; \
 	test $$status -eq 0 && grep -q "^PASS $(1):" $(CHECK_DIR)/$(1).log
@@ -75,7 +75,9 @@ check-routing_layers:
 # Each check on a damaged copy of its input, where it must miss: a flop
 # whose scan enable is tied low, apb_pslverr without its reset, six delay
 # cells ahead of one clock pin, a tenth of the floorplan's cells removed,
-# flops named as hold cells, every cell swapped to SLVT, and a wire on M1
+# flops named as hold cells, every cell swapped to SLVT, a wire on M1, and a
+# die one row taller than the frozen outline. The [[fault]] entries of
+# signoff/txdsp.toml plant the same damage in place, in a copy of the project.
 FAULT_DIR := $(CHECK_DIR)/faults
 
 define make_fault
@@ -95,7 +97,7 @@ checks-faults:
 	@mkdir -p $(FAULT_DIR)
 	$(call make_fault,scan_enable,$(CHECK_ODB))
 	$(call expect_miss,scan_shift,CHECK_ODB=$(FAULT_DIR)/scan_enable.odb)
-	sed -e '/^      pslverr <= 1.b0;$$/d' rtl/regs.sv > $(FAULT_DIR)/regs.sv
+	patch -p1 --batch --silent -o $(FAULT_DIR)/regs.sv -i tests/faults/pslverr_reset.patch
 	$(call expect_miss,xprop,CHECK_RTL="$(patsubst rtl/regs.sv,$(FAULT_DIR)/regs.sv,$(CHECK_RTL))")
 	$(call make_fault,clock_delay,$(CHECK_ODB))
 	$(call expect_miss,clock_skew,CHECK_ODB=$(FAULT_DIR)/clock_delay.odb)
@@ -107,4 +109,11 @@ checks-faults:
 	$(call expect_miss,slvt_share,CHECK_ODB=$(FAULT_DIR)/slvt.odb)
 	$(call make_fault,m1_wire,$(CHECK_ODB))
 	$(call expect_miss,routing_layers,CHECK_ODB=$(FAULT_DIR)/m1_wire.odb)
+	$(CHECK_PYTHON) tests/faults/grown_die.py $(FLOW_PLACED_ODB) $(FAULT_DIR)/grown_die.odb > $(FAULT_DIR)/grown_die.log 2>&1
+	@if $(MAKE) --no-print-directory floorplan-check FLOW_PLACED_ODB=$(FAULT_DIR)/grown_die.odb NUM_THREADS=4 \
+	  > $(FAULT_DIR)/floorplan.log 2>&1; then \
+	  echo "checks-faults: floorplan-check passed on a damaged input"; \
+	  exit 1; \
+	fi; \
+	grep "^MISS die is" $(FAULT_DIR)/floorplan.log
 	@echo "checks-faults: every check missed on its damaged input"

@@ -120,3 +120,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,013
      - 51,205
      - :doc:`eco-2`
+   * - clean-1
+     - 12
+     - make signoff from a fresh clone: PASS
+     - +34.5
+     - 0
+     - +7.8 / 0
+     - 0
+     - 0
+     - 7,013
+     - 51,205
+     - :doc:`clean-1`

@@ -113,3 +113,72 @@ reason = "state is cleared to WAIT_HEADER by reset and state_next takes only the
 module = "regs_dsp"
 text = ["access_read_data = '0"]
 reason = "the APB decode passes only offsets 0x200 to 0x214 to clk_dsp, so the register address is never 6 or 7"
+
+# Faults of the project's own checks
+#
+# Each build damages a built file of the copy in place, so that the command
+# judges the same path on the clean copy and on the damaged one.
+# tests/faults/in_copy.sh refuses to run a build where build/ links out of the
+# working tree. The commands set CHECK_SPEF_DIR=none, so the clean and the
+# damaged copy both estimate parasitics from placement. A copy holds no
+# extraction, and a damaged database is newer than one in any case.
+[[fault]]
+name = "scan_enable_tied_low"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py scan_enable build/flow/final.odb build/flow/final.odb"
+command = "make --no-print-directory check-scan_shift CHECK_ODB=build/flow/final.odb"
+says = "bits wrong over 8 chains"
+needs = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "pslverr_reset"
+patch = "tests/faults/pslverr_reset.patch"
+command = "make --no-print-directory check-xprop"
+says = "clock edges with unknown outputs"
+needs = []
+
+[[fault]]
+name = "clock_pin_delay"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py clock_delay build/flow/final.odb build/flow/final.odb"
+command = "make --no-print-directory check-clock_skew CHECK_ODB=build/flow/final.odb CHECK_SPEF_DIR=none"
+says = "MISS clock_skew: SS skew"
+needs = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "small_netlist"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py small_netlist build/flow/2_floorplan.odb build/flow/2_floorplan.odb"
+command = "make --no-print-directory check-utilization CHECK_FLOORPLAN_ODB=build/flow/2_floorplan.odb CHECK_ODB=build/flow/final.odb"
+says = "MISS utilization: "
+needs = ["build/flow/2_floorplan.odb", "build/flow/final.odb"]
+
+[[fault]]
+name = "flops_as_hold_cells"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py hold_area build/flow/final.odb build/flow/final.odb"
+command = "make --no-print-directory check-hold_cells CHECK_ODB=build/flow/final.odb CHECK_SPEF_DIR=none"
+says = "MISS hold_cells: "
+needs = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name = "all_slvt"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py slvt build/flow/final.odb build/flow/final.odb"
+command = "make --no-print-directory check-slvt_share CHECK_ODB=build/flow/final.odb"
+says = "MISS slvt_share: 100.0% of"
+needs = ["build/flow/final.odb"]
+
+[[fault]]
+name = "m1_wire"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit scripts/check_faults.py m1_wire build/flow/final.odb build/flow/final.odb"
+command = "make --no-print-directory check-routing_layers CHECK_ODB=build/flow/final.odb"
+says = "leave their pins"
+needs = ["build/flow/final.odb"]
+
+# -o keeps make from remaking the placed database through the flow's stage
+# hashes, whose earlier databases the copy lacks.
+[[fault]]
+name = "grown_die"
+build = "tests/faults/in_copy.sh openroad -python -no_init -threads 4 -exit tests/faults/grown_die.py build/flow/6_place.odb build/flow/6_place.odb"
+command = "make --no-print-directory floorplan-check -o build/flow/6_place.odb FLOW_PLACED_ODB=build/flow/6_place.odb NUM_THREADS=4"
+says = "MISS die is"
+needs = ["build/flow/6_place.odb"]
