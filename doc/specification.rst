@@ -545,6 +545,65 @@ the strip. ASAP7's scan flip-flop has only QN, so chains invert. The scan
 ports are declared in the RTL, with ``scan_out`` driven low until the chains
 are stitched.
 
+Testbench
+~~~~~~~~~
+
+The testbench plays the twelve cases of the reference model, one run each,
+and compares every DAC sample and every register read with the model. A case
+masks a register field only where this document leaves its value to timing:
+the framer counts and b_last after a reset in mid-traffic (until the next
+block reaches the equalizer), and the loaded flag and sequence-drop count of
+a bank whose messages were lost to a full FIFO or to rst_rx_n, and the
+overflow count of a burst into a full FIFO. Every other value is compared in
+full, including the ones below, which follow from rules of special cases:
+
+==================================================  ==========================
+rule                                                case
+==================================================  ==========================
+a cancel keeps both refusal flags and the ARM        ``swaps``
+fields of the last arm
+an arm that is both unloaded and late shows as       ``swaps``
+unloaded, and each refusal clears the other flag
+a refused arm leaves ARM as it was                   ``swaps``, ``reset_half``
+rst_half_n alone keeps b_last, which still makes     ``reset_half``
+a later arm late
+rst_dsp_n alone clears the overflow count and flag   ``overflow``
+==================================================  ==========================
+
+The framer driver acts three eighths of a clk_half period after each clk_half
+edge and never at a falling clk_dsp edge. When the driver woke at that
+instant, Verilator 5.046 dropped the falling clk_dsp event four times in the
+twelve runs, and a dropped edge makes any falling-edge behaviour unreliable in
+the bench.
+
+Mutants that no test can catch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two mutants of the sign-off command's draw survive, and we hold both to be
+unobservable at the ports and registers.
+
+*The equalizer's input-stage update made unconditional* (``if (accept)`` in
+``equalizer.sv`` held true). The reorder raises ``valid`` only together with
+``first`` and keeps it high for exactly 128 cycles, and the reorder and the
+equalizer leave reset in the same cycle. ``accept`` is therefore equal to
+``in_valid`` in every cycle, and the mutant changes ``position_1`` and
+``receiving`` only in cycles with ``in_valid`` low. Nothing reads them there,
+because the bank reads and the swap check follow ``valid_1`` and ``first_1``,
+which do not change, and both registers are rewritten at the next first
+sample. No input sequence reaches a state in which the two designs differ at
+an output.
+
+*The write clock of a 64-entry delay-line macro inverted* (pin ``wclk`` of
+the fakeregfile_64x64 in ``rf_64x64.sv``). The macro then writes at the
+falling clk_dsp edge, half a cycle earlier, with the same address and data,
+since both are registered on the rising edge. The read port reads the entry
+that the write port writes next, one address ahead in the ring of 62, so no
+read of an entry falls between its two possible write times. Every
+zero-delay simulation, of the RTL or of a netlist, gives the same outputs for
+any clock waveform, stopped clocks included. With delays the change shows
+only as a half-cycle path to the write pins, a matter for static timing.
+With the write clocks of every 64-entry line inverted, all twelve runs pass.
+
 Floorplan
 ---------
 

@@ -154,6 +154,48 @@ class ChainTest(unittest.TestCase):
         self.assertLess(worst, 2.0)
 
 
+class RegisterTest(unittest.TestCase):
+
+    def loaded_engine(self, number):
+        engine = engine_with_pilots(12)
+        for q in range(512):
+            engine.feedback((q << 16) | (0x4000 if q % 4 == 0 else 0))
+        send_block(engine, number, [0] * 32)
+        return engine
+
+    def status(self, engine):
+        value = engine.read(model.SWAP_STATUS)
+        return (value >> 5) & 1, (value >> 6) & 1
+
+    def test_refusals_and_cancel(self):
+        engine = self.loaded_engine(500)
+        engine.write(model.ARM, 600)
+        armed = engine.read(model.ARM)
+        self.assertEqual(armed, (1 << 31) | 600)
+
+        # late, then unloaded and late together, which shows as unloaded
+        engine.write(model.ARM, 400)
+        self.assertEqual(self.status(engine), (1, 0))
+        engine.write(model.ARM, (1 << 16) | 400)
+        self.assertEqual(self.status(engine), (0, 1))
+        self.assertEqual(engine.read(model.ARM), armed)
+
+        # a cancel keeps the flags and the fields of the last arm
+        engine.write(model.ARM, (1 << 31) | 0x1FFFF)
+        self.assertEqual(self.status(engine), (0, 1))
+        self.assertEqual(engine.read(model.ARM), 600)
+
+    def test_lone_resets(self):
+        engine = self.loaded_engine(700)
+        engine.reset(model.RESET_HALF, mid_traffic=False)
+        self.assertEqual(engine.read(model.LAST_BLOCK), (1 << 16) | 700)
+        engine.overflow_count = 5
+        engine.overflow_flag = True
+        engine.reset(model.RESET_DSP, mid_traffic=False)
+        self.assertEqual(engine.read(model.FIFO_OVERFLOW), 0)
+        self.assertEqual(engine.read(model.LAST_BLOCK), 0)
+
+
 class AlamoutiTest(unittest.TestCase):
 
     def test_decoding_recovers_symbols(self):

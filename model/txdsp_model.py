@@ -206,9 +206,9 @@ class Arithmetic:
 class Engine:
     """One txdsp engine, driven in a logical order of framer words, messages and APB accesses.
 
-    Values the specification leaves open, or that depend on the timing of a
-    reset or a lossy message stream, are tracked per register in ``unknown``
-    (a bit mask), so a case generator never checks them.
+    Values that depend on the timing of a reset in mid-traffic or of a lossy
+    message stream are tracked per register in ``unknown`` (a bit mask), so a
+    case generator never checks them.
     """
 
     def __init__(self, width=12):
@@ -262,28 +262,26 @@ class Engine:
     def reset(self, bits, mid_traffic=True):
         """Apply the resets of a RESET line (bit 0 half, 1 dsp, 2 rx, 3 apb).
 
-        With mid_traffic, words may be dropped by the mapper after the release
-        (it waits for fr_first), so the framer counts become unknown.
+        rst_dsp_n also clears the clk_half registers and the FIFO write side
+        with its overflow count, and rst_half_n keeps the bank state, b_last,
+        the counts and SKEW. With mid_traffic, words may be dropped by the
+        mapper after the release (it waits for fr_first), so the framer counts
+        become unknown, and so does b_last until the next block reaches the
+        equalizer, because a block may pass it on either side of the reset.
         """
-        if bits & RESET_HALF:
+        if bits & (RESET_HALF | RESET_DSP):
             self._reset_half()
             self.unknown.pop(FRAMER_ERRORS, None)
             self.unknown.pop(BLOCK_COUNT, None)
-            # Whether rst_half_n alone clears b_last is not stated.
-            if not bits & RESET_DSP:
-                self.unknown[LAST_BLOCK] = 0x1FFFF
-                self.b_last_unknown = True
         if bits & RESET_DSP:
-            overflow_known = self.overflow_count == 0 and not self.overflow_flag
             self._reset_dsp()
-            # Whether rst_dsp_n clears the clk_rx overflow count is not stated.
-            if not overflow_known and not bits & RESET_RX:
-                self.unknown[FIFO_OVERFLOW] = 0x8000FFFF
-        if bits & RESET_RX:
+        if bits & (RESET_RX | RESET_DSP):
             self._reset_rx()
         if mid_traffic and bits & (RESET_HALF | RESET_DSP):
             self.unknown[FRAMER_ERRORS] = MASK16
             self.unknown[BLOCK_COUNT] = MASK16
+            self.unknown[LAST_BLOCK] = 0x1FFFF
+            self.b_last_unknown = True
 
     def _unsure(self, register, bits):
         if bits:
@@ -488,7 +486,15 @@ class Engine:
         bank = (data >> 16) & 1
         if self.lossy_bank == bank:
             raise ValueError("arm of a bank whose loaded flag is unknown")
-        unloaded = not self.loaded[bank] or self.active == bank
+        self._known(SWAP_STATUS, 3 << 5)
+
+        # The unloaded check comes first, so an arm that is also late shows
+        # as unloaded. A refusal sets the flag of its reason, clears the other
+        # and leaves ARM and any armed swap as they were.
+        if not self.loaded[bank] or self.active == bank:
+            self.refused_unloaded = True
+            self.refused_late = False
+            return
         late_options = {False}
         if self.seen or self.b_last_unknown:
             late_options = {(block - self.b_last - 1) % 65536 >= 32768}
@@ -496,34 +502,19 @@ class Engine:
                 late_options.add(False)
         if len(late_options) != 1:
             raise ValueError("arm whose lateness depends on an unknown b_last")
-        late = late_options.pop()
-        if unloaded and late:
-            raise ValueError("arm both unloaded and late: the refusal flags are not specified")
-        if unloaded or late:
-            if unloaded:
-                self.refused_unloaded = True
-                if self.refused_late:
-                    self._unsure(SWAP_STATUS, 1 << 5)
-            else:
-                self.refused_late = True
-                if self.refused_unloaded:
-                    self._unsure(SWAP_STATUS, 1 << 6)
-            # Whether ARM then reads the refused a and t is not stated.
-            self._unsure(ARM, 0x1FFFF)
+        if late_options.pop():
+            self.refused_late = True
+            self.refused_unloaded = False
             return
         self.armed = True
         self.arm_block = block
         self.arm_bank = bank
         self.refused_late = False
         self.refused_unloaded = False
-        self._known(ARM, 0xFFFFFFFF)
-        self._known(SWAP_STATUS, 3 << 5)
 
     def _cancel(self):
+        # The refusal flags stay, and ARM keeps the a and t of the last arm.
         self.armed = False
-        # Whether a cancel clears the refusal flags is not stated.
-        self._unsure(SWAP_STATUS, (self.refused_late << 5) | (self.refused_unloaded << 6))
-        self._unsure(ARM, 0x1FFFF)
 
     # APB
 

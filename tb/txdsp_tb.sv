@@ -135,7 +135,7 @@ module txdsp_tb;
   localparam real JUDGE_FROM_NS = 25.0;
   bit outputs_judged = 1'b0;
 
-  // Case files
+  // Case files, one entry per data line; the generator's header is a comment
   logic [19:0] framer_file [FILE_LINES];
   logic [35:0] feedback_file [FILE_LINES];
   logic [79:0] apb_file [FILE_LINES];
@@ -313,7 +313,7 @@ module txdsp_tb;
     end
     while (expect_count < FILE_LINES - 1 && expect_file[expect_count][47:44] != 4'hF) begin
       if (expect_file[expect_count][47:44] != 4'h0) begin
-        fail($sformatf("expect.hex line %0d has an unknown kind", expect_count + 1));
+        fail($sformatf("expect.hex entry %0d has an unknown kind", expect_count + 1));
       end
       expect_count++;
     end
@@ -480,7 +480,7 @@ module txdsp_tb;
 
   task automatic run_watchdog();
     #(watchdog_ns);
-    fail($sformatf("watchdog: the run did not end within %0.0f ns (apb.hex line %0d, feedback.hex line %0d)",
+    fail($sformatf("watchdog: the run did not end within %0.0f ns (apb.hex entry %0d, feedback.hex entry %0d)",
                    watchdog_ns, script_line, feedback_line + 1));
   endtask
 
@@ -703,10 +703,12 @@ module txdsp_tb;
     records++;
   endfunction
 
-  // Framer driver, acting a quarter period after each clk_half edge
+  // Framer driver, acting three eighths of a period after each clk_half edge.
+  // It must not wake on the falling clk_dsp edge: Verilator then drops that
+  // edge now and then, which hides a falling-edge fault or shows a false one.
   task automatic framer_step();
     @(posedge clk_half);
-    #(dsp_period / 2.0);
+    #(0.75 * dsp_period);
   endtask
 
   task automatic framer_idle_bus();
@@ -1017,7 +1019,7 @@ module txdsp_tb;
       address = entry[75:64];
       mask = entry[63:32];
       data = entry[31:0];
-      label = $sformatf("apb.hex line %0d", line + 1);
+      label = $sformatf("apb.hex entry %0d", line + 1);
       script_line = line + 1;
       apb_wait_cycles = 0;
       case (operation)
@@ -1069,7 +1071,7 @@ module txdsp_tb;
             apb_step();
             waited++;
             if (waited >= POLL_LIMIT) begin
-              fail($sformatf("%s: the feedback stream did not reach line %0d", label, target + 1));
+              fail($sformatf("%s: the feedback stream did not reach entry %0d", label, target + 1));
             end
           end
         end
@@ -1307,11 +1309,11 @@ module txdsp_tb;
     stalls = stall_percent;
     stall_percent = 0;
     @(posedge clk_half);
-    #(dsp_period / 2.0);
+    #(0.75 * dsp_period);
     assert_resets(RESET_HALF);
     #(reset_length(RESET_HALF));
     @(posedge clk_half);
-    #(dsp_period / 2.0);
+    #(0.75 * dsp_period);
     release_resets(RESET_HALF);
     if (first_word) begin
       framer_play(block_start[0], block_stop[0], 1'b0);
