@@ -153,7 +153,8 @@ Second review
      - H1 carries a 16-bit block number, compared in full. An arm whose block
        is not after the last block seen is refused as late, and LAST_BLOCK
        shows where the engine is.
-     - ``swaps`` (arm already passed)
+     - ``swaps`` (arm already passed, unloaded and late together),
+       ``reset_half`` (b_last kept, a later arm refused as late)
    * - S3
      - The loaded flag stays set while a second update overwrites the shadow
        bank, so software arms a half-written bank and the active set becomes
