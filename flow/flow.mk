@@ -165,10 +165,135 @@ $(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/final.odb flow/image.py
 
 # Hand-off views: abstract, timing models, netlist, parasitics and constraints
 VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+export VIEWS_DIR
 
-.PHONY: views
-views: $(VIEWS_DIR)/slow.done $(VIEWS_DIR)/fast.done
+# The typical corner is timed for the views only.
+VIEW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(FLOW_DIR)/lib/asap7sc7p5t_$(group)_$(vt)_TT.lib))
 
-$(VIEWS_DIR)/%.done: $(FLOW_DIR)/final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc | $(FLOW_LIBS)
-	$(call run_step,views_$*,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
-	@touch $@
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt $(VIEW_MODES:%=_%.sdc)) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_min.lib \
+      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_propagated.sdc))
+
+.PHONY: views views-update views-check views-check-faults views-check-abstract views-check-netlist
+
+views: $(VIEW_FILES)
+
+# Each kind of view reruns when the hash of the routed database or of its
+# scripts changes.
+$(VIEWS_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl)
+
+$(VIEWS_DIR)/scan.sha256: $(FLOW_DIR)/final.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views_scan.py)
+
+$(VIEWS_DIR)/timing.sha256: $(FLOW_DIR)/final.odb FORCE
+	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc)
+
+# The GDS that sign-off judged
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.sha256
+	$(call run_step,views_abstract,VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
+
+$(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt &: $(VIEWS_DIR)/scan.sha256
+	$(call run_step,views_scan,$(OPENROAD_PYTHON) flow/views_scan.py $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt)
+
+$(addprefix $(VIEWS_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc)): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session for each step of a corner. A session with two corners gave the
+# fast model the slow clock-to-output, and constraints once read can't be
+# taken back for the next mode.
+$(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_DIR)/$(TOP)_shift_%.lib \
+$(VIEWS_DIR)/$(TOP)_func_%_min.lib $(VIEWS_DIR)/$(TOP)_shift_%_min.lib \
+$(VIEWS_DIR)/$(TOP)_func_%_propagated.sdc $(VIEWS_DIR)/$(TOP)_shift_%_propagated.sdc: \
+    $(VIEWS_DIR)/timing.sha256 | $(FLOW_LIBS) $(VIEW_LIBS)
+	$(call run_step,views_$*_parasitics,VIEW_STEP=parasitics VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run_step,views_$*_func_model,VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run_step,views_$*_shift_model,VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run_step,views_$*_func_constraints,VIEW_STEP=constraints VIEW_MODE=func VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+	$(call run_step,views_$*_shift_constraints,VIEW_STEP=constraints VIEW_MODE=shift VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
+
+# The abstract and the functional models are committed under views/.
+COMMITTED_VIEWS := $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_func_%.lib) $(VIEW_CORNERS:%=$(TOP)_func_%_min.lib)
+
+views-update: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+	@mkdir -p views
+	cp $^ views/
+
+# Read-back of the views: the abstract and the netlist against the routed
+# database, and each model's port timing against flat timing of the same
+# corner and mode
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(mode)_$(corner)))
+VIEW_CHECKS := abstract netlist $(VIEW_MODELS:%=model_%)
+STA := sta -no_init -exit
+
+# Every read-back runs even when an earlier one misses, and the last line
+# counts them.
+views-check:
+	@passed=0; missed=0; \
+	for name in $(VIEW_CHECKS); do \
+	  if $(MAKE) --no-print-directory views-check-$$name; \
+	  then passed=$$((passed + 1)); \
+	  else missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	echo "views-check: $$passed passed, $$missed missed"; \
+	test $$missed -eq 0
+
+views-check-abstract: $(VIEWS_DIR)/$(TOP).lef
+	$(OPENROAD_PYTHON) scripts/check_abstract.py $< $(FLOW_DIR)/final.odb
+
+views-check-netlist: $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
+	$(OPENROAD_PYTHON) scripts/check_netlist.py $^ $(FLOW_DIR)/final.odb $(FLOW_DIR)/lib
+
+# Flat timing and the model's timing of a mode and corner (stem func_SS)
+$(VIEWS_CHECK_DIR)/flat_%_nominal.tsv: $(VIEWS_DIR)/$(TOP)_%.lib | $(FLOW_LIBS) $(VIEW_LIBS)
+	$(call run_step,views_check_flat_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PORT_TIMING=$(VIEWS_CHECK_DIR)/flat_$* $(OPENROAD) scripts/port_timing.tcl)
+
+$(VIEWS_CHECK_DIR)/model_%_nominal.tsv: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%_min.lib
+	$(call run_step,views_check_model_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  PORT_TIMING=$(VIEWS_CHECK_DIR)/model_$* PORT_TIMING_MODEL=$< PORT_TIMING_MODEL_MIN=$(VIEWS_DIR)/$(TOP)_$*_min.lib \
+	  $(STA) scripts/port_timing.tcl)
+
+# The timing tables stay when a comparison misses, for reading.
+.SECONDARY: $(VIEW_MODELS:%=$(VIEWS_CHECK_DIR)/flat_%_nominal.tsv) $(VIEW_MODELS:%=$(VIEWS_CHECK_DIR)/model_%_nominal.tsv)
+
+views-check-model_%: $(VIEWS_CHECK_DIR)/flat_%_nominal.tsv $(VIEWS_CHECK_DIR)/model_%_nominal.tsv
+	python3 scripts/compare_port_timing.py $(VIEWS_CHECK_DIR)/flat_$* $(VIEWS_CHECK_DIR)/model_$* model_$*
+
+# Each read-back on a damaged copy of its view, where it must miss: a setup
+# arc 5 ps longer, a pin moved by 1 um and two flops of a chain swapped
+VIEWS_FAULT_DIR := $(VIEWS_CHECK_DIR)/faults
+
+define expect_view_miss
+	@if $(1) > $(VIEWS_FAULT_DIR)/$(2).log 2>&1; then \
+	  cat $(VIEWS_FAULT_DIR)/$(2).log; \
+	  echo "views-check-faults: $(2) passed on a damaged view"; \
+	  exit 1; \
+	fi; \
+	grep "^MISS" $(VIEWS_FAULT_DIR)/$(2).log
+endef
+
+views-check-faults: $(VIEWS_CHECK_DIR)/flat_func_SS_nominal.tsv $(VIEWS_DIR)/$(TOP)_func_SS.lib $(VIEWS_DIR)/$(TOP)_func_SS_min.lib $(VIEWS_DIR)/$(TOP).lef \
+    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	python3 scripts/damage_view.py model $(VIEWS_DIR)/$(TOP)_func_SS.lib $(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib
+	VIEW_MODE=func VIEW_CORNER=SS PORT_TIMING=$(VIEWS_FAULT_DIR)/model_func_SS \
+	  PORT_TIMING_MODEL=$(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib PORT_TIMING_MODEL_MIN=$(VIEWS_DIR)/$(TOP)_func_SS_min.lib \
+	  $(STA) scripts/port_timing.tcl > $(VIEWS_FAULT_DIR)/model_func_SS.log 2>&1
+	$(call expect_view_miss,python3 scripts/compare_port_timing.py $(VIEWS_CHECK_DIR)/flat_func_SS $(VIEWS_FAULT_DIR)/model_func_SS model_func_SS,model)
+	python3 scripts/damage_view.py abstract $(VIEWS_DIR)/$(TOP).lef $(VIEWS_FAULT_DIR)/$(TOP).lef
+	$(call expect_view_miss,$(OPENROAD_PYTHON) scripts/check_abstract.py $(VIEWS_FAULT_DIR)/$(TOP).lef $(FLOW_DIR)/final.odb,abstract)
+	python3 scripts/damage_view.py chains $(VIEWS_DIR)/$(TOP)_chains.txt $(VIEWS_FAULT_DIR)/$(TOP)_chains.txt
+	$(call expect_view_miss,$(OPENROAD_PYTHON) scripts/check_netlist.py $(VIEWS_DIR)/$(TOP).v $(VIEWS_FAULT_DIR)/$(TOP)_chains.txt \
+	  $(FLOW_DIR)/final.odb $(FLOW_DIR)/lib,netlist)
+	@echo "views-check-faults: every read-back missed on its damaged view"

@@ -8,10 +8,16 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 .PHONY: ci ci-function ci-early signoff signoff-run signoff-function signoff-early
 
-# Every check on the finished layout, then the project's own checks. With -k
-# each runs even when another fails, and the target fails if any did.
+# The finished layout and its hand-off views, every check on them, the
+# project's own checks and the read-back of the views. With -k each runs
+# even when another fails, and the target fails if any did. The whole run
+# compares the committed views with the rebuilt ones, so the views are built
+# first, three corners side by side.
+VIEW_JOBS ?= 3
+
 signoff: flow
-	$(MAKE) --no-print-directory -k signoff-run floorplan-check checks
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views NUM_THREADS=4
+	$(MAKE) --no-print-directory -k signoff-run floorplan-check checks views-check
 
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp

@@ -114,6 +114,37 @@ module = "regs_dsp"
 text = ["access_read_data = '0"]
 reason = "the APB decode passes only offsets 0x200 to 0x214 to clk_dsp, so the register address is never 6 or 7"
 
+# The committed abstract and functional timing models, with their early
+# twins for hold, equal the ones that `make views` builds from the routed
+# database
+[[rebuilt]]
+committed = "views/txdsp.lef"
+built = "$flow_dir/views/txdsp.lef"
+
+[[rebuilt]]
+committed = "views/txdsp_func_SS.lib"
+built = "$flow_dir/views/txdsp_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/txdsp_func_TT.lib"
+built = "$flow_dir/views/txdsp_func_TT.lib"
+
+[[rebuilt]]
+committed = "views/txdsp_func_FF.lib"
+built = "$flow_dir/views/txdsp_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/txdsp_func_SS_min.lib"
+built = "$flow_dir/views/txdsp_func_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/txdsp_func_TT_min.lib"
+built = "$flow_dir/views/txdsp_func_TT_min.lib"
+
+[[rebuilt]]
+committed = "views/txdsp_func_FF_min.lib"
+built = "$flow_dir/views/txdsp_func_FF_min.lib"
+
 # Faults of the project's own checks
 #
 # Each build damages a built file of the copy in place, so that the command
