@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. A second
-set of cases came from a later reading of the plan against the requirements.
-Each finding below holds a failing case of the plan as it was first written,
-the fix now in :doc:`specification`, and the bench run (``+test=NAME``) or
-flow run that covers it.
+The plan was reviewed before design work from the requirements and the plan
+alone, by working concrete cases through it. A second set of cases came from
+a later reading of the plan against the requirements. Each finding below
+holds a failing case of the plan as it was first written, the fix now in
+:doc:`specification`, and the bench run (``+test=NAME``) or flow run that
+covers it. The last table holds the findings of the hand-off views' read-back
+against the routed block, with the fix in the view scripts.
 
 First review
 ------------
@@ -171,3 +172,37 @@ Second review
      - Two header words: H0 holds the kinds and a 6-bit preamble index, H1
        the block number.
      - ``bursts`` (several preamble indices)
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The timing model gives each output one clock-to-output arc, from the
+       longest path. A top level that reads it times hold at the outputs on
+       that path too: at SS the model's shortest clock-to-output on
+       ``fr_ready`` was 56 ps later than flat timing's (run clean-2).
+     - serious
+     - Each model has an early twin with each output's delays moved by the
+       flat gap between the shortest and the longest path at every load of
+       the table, read with ``read_liberty -min``.
+     - ``make views-check`` (shortest clock-to-output judged within 1% in
+       all six models), runs clean-2 and release-1.0
+   * - V2
+     - The models are nominal inside the block, so the top's on-chip
+       variation does not reach the block's internal paths: with 5% OCV flat
+       port slack at SS is up to 35.0 ps (setup) and 20.0 ps (hold) below the
+       model's.
+     - serious
+     - Open, as no model writer here carries derates. The integration notes
+       tell the top to keep the port budgets, which were signed off with
+       OCV, or to time the block flat from the netlist and SPEF.
+     - ``make views-check`` reports the gap, not judged

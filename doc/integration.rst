@@ -3,46 +3,284 @@ Integration notes
 
 These notes are for placing ``txdsp`` in the transmitter. The ports and
 registers are in :doc:`interface` and the behaviour in :doc:`specification`.
+Every figure below names the run that made it. Runs are listed in the run
+table of ``runs/``, and the release's run is release-1.0, made from commit
+6187299.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final routed database (after
+the hold ECO and fill) into ``build/flow/views/``. The abstract, the three
+functional timing models and their early twins are also committed under
+``views/``, and the whole sign-off run compares the committed files with the
+rebuilt ones (``rebuilt``: 7 of 7 equal in release-1.0).
+
+==============================  ============================  =====================================
+file                            corner and mode               contents
+==============================  ============================  =====================================
+``txdsp.gds``                   all                           the layout that the sign-off judged
+``txdsp.lef``                   all                           outline, pins as placed, M1 to M8
+                                                              obstructions, VDD and VSS on M9
+``txdsp.v``                     all                           netlist with the 8 stitched chains,
+                                                              fill and decap cells left out
+``txdsp_chains.txt``            shift                         each chain's ports, clock, length and
+                                                              flop order
+``txdsp_func_SS.lib``, TT, FF   func at SS, TT, FF            timing model with port arcs, clock
+                                                              insertion, area and leakage
+``txdsp_func_SS_min.lib`` and   func at SS, TT, FF, hold      the same with the shortest
+TT, FF                                                        clock-to-output, for read_liberty -min
+``txdsp_shift_SS.lib``, TT, FF  shift at SS, TT, FF           the same for the scan-shift mode,
+and their ``_min`` twins                                      with early twins
+``txdsp_SS.spef``, TT, FF       SS, TT, FF                    parasitics of the routed block
+``txdsp_func.sdc``, shift       both modes                    the constraints as written
+``txdsp_func_SS_propagated``    each mode and corner          the constraints that the timing
+``.sdc`` and the others                                       used, with propagated clocks
+==============================  ============================  =====================================
+
+Each timing model was written in an OpenROAD session of its own, with one
+corner loaded, from constraints without ``set_driving_cell``, so that the
+top level adds its own driver. SS is 0.63 V and 100 C, TT 0.7 V and 25 C,
+and FF 0.77 V and 0 C. The models time the block without its on-chip
+variation and without source latency: the clock tree's latency is inside
+their arcs, and each clock pin has ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs with the insertion delays of the final tree.
+Each also gives the block's outline as its area (20,288.6 um2) and the
+leakage of every instance at its corner: 2.66 mW at SS, 1.93 mW at TT and
+1.88 mW at FF (release-1.0), which includes the SRAMs' typical leakage.
+
+The model writer gives each output a single clock-to-output arc, from the
+longest path. A top that reads only that model times hold at the outputs on
+the longest path too, which at SS was up to 56 ps too late on ``fr_ready``.
+The early twin ``txdsp_<mode>_<corner>_min.lib`` has each output's delays
+moved by the gap between the shortest and the longest path, measured flat at
+every load of the table. Read the pair as::
+
+  read_liberty -max txdsp_func_SS.lib
+  read_liberty -min txdsp_func_SS_min.lib
+
+The early twins keep the longest path's output transitions. In the shift
+mode, the resets have combinational arcs to some outputs (through the
+synchronizer bypass), and those carry the longest delay in both models.
+
+Read-back (``make views-check``, release-1.0): the LEF was read into OpenDB
+with the kit's technology LEF and held to the routed database (outline, all
+206 pins with layer and shape, obstructions on M1 to M7 over the whole
+outline, VDD and VSS on M9 only); the netlist was linked in OpenROAD against
+the kit's LEF and SS Liberty and the macros' views, and its instances,
+connections and 8 chains were held to the routed database and the chain
+description; and each of the six models was read into OpenSTA behind a
+wrapper and its port timing compared with flat timing of the routed block on
+the hand-off SPEF, at the same corner and mode, without derates. Setup and
+hold at every clocked input agreed within 0.01 ps, and the longest and
+shortest clock-to-output within 1% (the largest difference was 1.97 ps, on
+``dac_valid`` at SS, from the lookup between two load points). Not compared:
+paths from the resets, and timing with on-chip variation. With the
+specification's 5% OCV applied in both, flat port slack at SS was up to
+35.0 ps (setup, ``fr_valid``) and 20.0 ps (hold, ``apb_paddr[8]``, shift mode)
+below the model's, because the model's arcs are nominal inside the block. The
+port budgets below were signed off with that variation, so a top that keeps
+the budgets is safe; a top that signs off on the models alone must add that
+margin or time the block flat from the netlist and SPEF. The GDS is the file
+the sign-off judged, copied; the propagated-clock SDC files are written and
+not read back. ``make views-check-faults`` damages one copy of each view (a
+setup arc 5 ps longer, a pin moved by 1 um, two flops of a chain swapped),
+and each read-back missed on its copy.
+
+The SRAMs are the kit's fakeram and fakeregfile macros. Their timing views
+are typical only and they have no layout, so every path that starts or ends
+at an SRAM pin, the block's power and its IR drop rest on estimates. Setup
+and hold of those paths are judged at SS and FF with the typical SRAM view
+and a 10% derate on its delays.
 
 Outline and pins
 ----------------
 
-The block is a strip 4.5 times as wide as it is tall, with its height set by
-the array pitch. The outline comes from the floorplan script at 52% starting
-utilization. Pins sit by interface: the framer port on the western third of
-the north edge, clk_dsp and clk_half in the middle of the north edge, the
-feedback port and clk_rx on the west edge, APB and clk_apb on the east edge,
-and the DAC port on the eastern third of the south edge. Scan pins are on the
-north and south edges.
+The outline is frozen. The block is a strip 4.5 times as wide as it is tall.
 
-Supplies are the M9 straps of VDD and VSS, which run across the strip. The
-top level feeds them from its own M9 or bumps above them. Signals use M2 to
-M7, so the top can route over the block on M8 and above only where its power
-grid allows.
+=====  ==========  ===========  ==========
+       width (um)  height (um)  area (um2)
+=====  ==========  ===========  ==========
+die    294.678     68.850       20,288.6
+core   290.358     64.530       18,736.8
+=====  ==========  ===========  ==========
+
+Pins sit by interface. North and south pins are on M5, west and east pins on
+M4, each on a routing track at the die edge.
+
+==============================================  =====  =============================
+pins                                            edge   span along the edge
+==============================================  =====  =============================
+``fr_valid``, ``fr_first``, ``fr_data``,        north  3% to 30% from the west end
+``fr_ready``
+``rst_half_n``, ``clk_half``, ``clk_dsp``,      north  48% to 52%
+``rst_dsp_n``
+``scan_en``, ``scan_mode``, ``scan_in``         north  55% to 62%
+``scan_out``                                    south  30% to 38%
+``dac_*``                                       south  67% to 97%
+``rst_rx_n``, ``clk_rx``, ``fb_valid``,         west   4% to 34% from the south end
+``fb_data``
+``rst_apb_n``, ``clk_apb``, ``apb_*``           east   10% to 90%
+==============================================  =====  =============================
+
+Signals use M2 to M7 and the block's power grid M8 and M9, so the abstract
+blocks M1 to M8 over the whole outline. On M9 it has only the VDD and VSS
+pins, so the top can route over the block on M9 between the straps, where
+its own power grid leaves room.
+
+Supplies and power
+------------------
+
+VDD and VSS are the block's 14 M9 straps each, which run across the strip.
+The top level joins them from its own M9 or from bumps above them. Under the
+grid is an M8 mesh along the strip, M5 and M6 straps, and M1 and M2
+followpins.
+
+The sign-off's static analysis fed each rail at all of its M9 strap shapes as
+ideal sources, at the workload's power with 3 mW for each SRAM. It found
+2.91% (20.4 mV) on VDD and 2.21% on VSS (run release-1.0), against the block's limit of
+3%. The worst point is the forward transform's 32x46 register file at the
+south edge. The top's own drop down to the M9 straps comes on top of these
+figures.
+
+Power at the workload (TT, the bench's workload run, clk_dsp at 0.96 ns) is
+138.4 mW, of which SRAMs 109.1 mW, clock network 7.8 mW, registers
+10.5 mW and logic 11.1 mW; leakage is 1.94 mW (run release-1.0). The SRAM share rests on the macros' typical views and is an
+estimate.
 
 Clocks
 ------
 
 clk_half must be clk_dsp divided by two with rising edges aligned, since every
 path between the two is timed as a single-cycle path on a common origin. The
-block's clock tree balances clk_dsp and clk_half together, so the top should
+block's tree balances clk_dsp and clk_half together, so the top should
 deliver both with the same insertion delay at the pins. clk_rx and clk_apb are
 asynchronous to everything else.
 
-Port budgets count from the mean clock arrival at the block's registers: the
-framer port may take 45% of the clk_half period outside the block, the DAC
-port 50% of clk_dsp, the feedback port 40% of clk_rx and APB 40% of clk_apb.
+The mean clock arrival at the block's registers, from the clock pin, in the
+final tree (the sign-off command's figures, run release-1.0):
+
+==========  ==========  ==========  ==========
+clock       SS (ps)     TT (ps)     FF (ps)
+==========  ==========  ==========  ==========
+clk_dsp     247.4       188.0       156.3
+clk_half    233.9       177.0       146.8
+clk_rx      132.9       97.5        79.2
+clk_apb     230.0       173.3       143.1
+==========  ==========  ==========  ==========
+
+The timing models carry the same latency in their port arcs, and give the
+clock pins' insertion delays in their own tables. At the top, clk_dsp and
+clk_half must arrive at the pins within the top's share of the 80 ps skew
+budget. The skew over the clk_dsp and clk_half sinks together is 54 ps at
+SS (limit 80 ps) and the largest insertion delay 282 ps (limit 350 ps),
+from ``make checks`` on the same database.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the block's registers. The
+share of the period given to the outside is:
+
+============  =========  ================  ===============
+ports         clock      outside share     outside time
+============  =========  ================  ===============
+``fr_*``      clk_half   45%               864 ps
+``dac_*``     clk_dsp    50%               480 ps
+``fb_*``      clk_rx     40%               512 ps
+``apb_*``     clk_apb    40%               4 ns
+``scan_*``    their own  40% in func,      4 ns in shift
+                         40% in shift
+============  =========  ================  ===============
+
 Each input expects a driver no weaker than BUFx4_ASAP7_75t_R, and each output
-drives up to 10 fF.
+drives up to 10 fF. Port hold is judged with the same budgets. Resets are
+timed by a maximum delay alone, with no port budget.
+
+Timing
+------
+
+The sign-off command timed the routed block in both modes at SS, TT and FF,
+with extracted parasitics and 5% OCV (run release-1.0). The worst setup slack is
++34.5 ps at SS in the functional mode, and the worst hold slack +7.8 ps (TT; +8.0 ps at FF, +11.8 ps at SS). Shift-mode setup has
+5.08 ns to spare at SS.
+The block is flat, so this timing is already flat timing. The sign-off
+command's notes on closing report hold inside a block 4 to 6 ps worse in a
+top's flat timing than in the block alone, which the 7.8 ps covers with
+little to spare, and the models leave out the block's on-chip variation (see
+Views), so the top should time the block's ports flat, from the netlist and
+SPEF, and not through the models alone.
+
+Hold-fixing cells from ``make checks`` (run release-1.0), by launch and capture
+clock, split into paths that start or end at an SRAM pin (macro) and the rest
+(flop):
+
+====================  =====  =========  =====  =========  ========
+launch -> capture     macro  macro um2  flop   flop um2   share %
+====================  =====  =========  =====  =========  ========
+clk_apb -> clk_apb    0      0.00       3      0.26       0.00
+clk_dsp -> clk_dsp    359    36.55      432    42.21      1.12
+clk_half -> clk_dsp   0      0.00       4      0.23       0.00
+clk_half -> clk_half  90     9.19       51     4.24       0.19
+clk_rx -> clk_rx      33     3.37       35     3.48       0.10
+====================  =====  =========  =====  =========  ========
+
+In all, 1,007 hold cells of 99.5 um2, 1.42% of the standard-cell area of
+7,013.2 um2; 376 of them are on paths that end at a scan input. The share
+column is the pair's cells' area over the standard-cell area.
+
+Scan
+----
+
+The block has 8 scan chains, with ``scan_in[n]`` and ``scan_out[n]`` for
+chain n. Chains 0 to 4 are in clk_dsp, 5 in clk_half, 6 in clk_rx and 7 in
+clk_apb. No chain crosses a clock domain, so none holds a lockup latch.
+ASAP7's scan flip-flop has only an inverted output, so each flop inverts the
+bit that it passes on. ``txdsp_chains.txt`` lists every flop in shift order.
+
+=====  ========  ======
+chain  clock     length
+=====  ========  ======
+0      clk_dsp   1,095
+1      clk_dsp   1,095
+2      clk_dsp   1,096
+3      clk_dsp   1,095
+4      clk_dsp   1,096
+5      clk_half  381
+6      clk_rx    96
+7      clk_apb   123
+=====  ========  ======
+
+For shift, hold ``scan_mode`` and ``scan_en`` at 1 and run every clock at up
+to 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester
+drives the resets directly and holds them released while the chains shift.
+In the functional mode both are 0.
 
 Resets
 ------
 
 Each domain has its own active-low reset, asserted asynchronously and
-released inside the block. Every reset must be held for its minimum length
-with the clocks of the domains that it clears running (see the specification,
-Resets). Scan mode bypasses the reset synchronizers, so the tester drives the
-reset ports directly.
+released inside the block through a two-stage synchronizer. Every clock that
+a reset clears must run while it is held.
+
+==========  ==============
+reset       minimum length
+==========  ==============
+rst_half_n  40 ns
+rst_dsp_n   40 ns
+rst_rx_n    40 ns
+rst_apb_n   80 ns
+==========  ==============
+
+The resets are independent. Each may be asserted and released alone, so no
+release order is needed, and what the other domains see of a lone reset is
+given in the specification's section on resets. At power-up, assert all four
+and release each once it has been held for its minimum length with its
+clocks running. A register access to a domain still in reset completes with
+``apb_pslverr``, and RESET_STATUS shows which domains are in reset. After
+rst_dsp_n no bank is active and the engine passes samples through until a
+bank has been loaded and armed. The pilot RAM is undefined after power-up and
+is kept through every reset, so it must be written before the first preamble.
 
 Software
 --------
@@ -61,12 +299,3 @@ switched by APB. A coefficient change for the whole transmitter goes:
 After a reset of one engine's clk_dsp domain, that engine passes samples
 through with no bank active. Load it with the set that the others will
 activate next and arm it with the same bank and block number.
-
-Views
------
-
-The hand-off is the GDS, the LEF abstract, Liberty views for SS, TT and FF
-(each written in a session of its own), the scan netlist, SPEF per corner, and
-the SDC files of both modes (``constraints/func.sdc`` and ``shift.sdc``). The
-SRAMs are the kit's LEF-only fakeram and fakeregfile macros, so their timing
-rests on typical-only views and is an estimate.

@@ -2,7 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Setup is at SS in the functional
-mode with 5% OCV and the specification's uncertainty, hold at FF. Placement
+mode with 5% OCV and the specification's uncertainty, hold at FF, or at the
+worst corner where the sign-off command timed all three. Placement
 rows use ideal clocks and estimated parasitics; rows that reached GDS give
 the sign-off command's own figures, with extracted parasitics. Cell counts leave out taps and fill,
 as the sign-off command's ``placed_cells`` does, and include the 14 macros.
@@ -131,3 +132,25 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,013
      - 51,205
      - :doc:`clean-1`
+   * - clean-2
+     - 12
+     - make signoff from a fresh clone with faults judged: PASS; views built and read back
+     - +34.5
+     - 0
+     - +7.8 / 0
+     - 0
+     - 0
+     - 7,013
+     - 51,205
+     - :doc:`clean-2`
+   * - release-1.0
+     - 12
+     - make signoff from a fresh clone at the release bars: PASS; views rebuilt equal and read back
+     - +34.5
+     - 0
+     - +7.8 / 0
+     - 0
+     - 0
+     - 7,013
+     - 51,205
+     - :doc:`release-1.0`

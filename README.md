@@ -11,61 +11,93 @@ functional and a scan-shift mode.
 
 ![Routed block, west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed.png)
 
-The picture is the routed block of run eco-2, made by `flow/image.py`
+The picture is the routed block of run release-1.0, made by `flow/image.py`
 and reduced by `make images`.
+
+## Release 1.0
+
+Release 1.0 is signed off: run release-1.0 built the block from a fresh clone
+of commit 6187299 with `make signoff` at the release bars
+(`SIGNOFF_FLAGS=--release`), and the sign-off command gave
+
+    SIGNOFF PASS txdsp: 31 passed; not applicable: frozen, antenna, levels
+
+The command gave its reasons for the three: the configuration freezes no
+earlier database, the kit has no antenna rules, and the block holds no
+hardened block. The project's own checks and the read-back of the hand-off views passed on
+the same database. `signoff/pending` is empty and has been removed. The
+commands, wall times and views written are in `runs/release-1.0.rst`, the
+contents and known weaknesses in `doc/release_notes.rst`, and what the
+integrator needs in `doc/integration.rst`.
 
 ## Targets and results
 
-Timing is from the sign-off command on the routed layout with extracted
-parasitics, at SS (0.63 V, 100 C), TT and FF, in both modes, with 5% OCV and
-the specification's uncertainty. The SRAMs have typical-only views, so every
-figure that rests on their timing or power is an estimate.
+Every figure is from run release-1.0 (commit 6187299). Timing is from
+the sign-off command on the routed layout with extracted parasitics, at SS
+(0.63 V, 100 C), TT and FF, in both modes, with 5% OCV and the specification's
+uncertainty. The SRAMs have typical-only views, so every figure that rests on
+their timing or power is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | from |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | eco-2 |
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | eco-2, bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | eco-2, bench workload |
-| latency spread | 0 | 0 | eco-2, bench workload and pacing |
-| setup, both modes, every corner | no violation | +34.5 ps at SS (func) | eco-2 |
-| hold, both modes, every corner | no violation | +7.8 ps worst (FF) | eco-2 |
-| hold cells | under 10% of std-cell area | 1.42% (1,007 cells, 99.5 um2) | eco-2, `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS, 51 at FF | eco-2, `make checks` |
-| insertion delay | 350 ps each | at most 282 ps (SS) | eco-2, `make checks` |
-| SLVT share | at most 35% | 18.4% | eco-2, `make checks` |
-| starting utilization | 52% | 52.4% (56.8% final) | eco-2, `make checks` |
-| signals on M2 to M7, M8 and M9 for power | | no signal on M1, M8 or M9 | eco-2, routing check and `make checks` |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | eco-2 |
-| DRC and LVS | clean | clean (SRAMs are LEF-only) | eco-2 |
-| size | about 50,000 placed cells | 51,205 | eco-2 |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 12 of 12, 100%, 28/30 and 20/20 | eco-2 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at the release bars | sign-off command |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | bench workload |
+| latency spread | 0 | 0 | bench workload and pacing |
+| setup, both modes, every corner | no violation | +34.5 ps at SS (func) | sign-off command |
+| hold, both modes, every corner | no violation | +7.8 ps worst (TT) | sign-off command |
+| hold cells | under 10% of std-cell area | 1.42% (1,007 cells, 99.5 um2) | `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS, 51 at TT and FF | `make checks` |
+| insertion delay | 350 ps each | at most 282 ps (clk_dsp, SS) | `make checks` |
+| SLVT share | at most 35% | 18.4% of cells | `make checks` |
+| starting utilization | 52% | 52.4% (56.8% final) | `make checks` |
+| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2 | sign-off command, goals |
+| signals on M2 to M7, M8 and M9 for power | | no signal on M1, M8 or M9 | sign-off command and `make checks` |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | sign-off command |
+| DRC and LVS | clean | clean (SRAMs are LEF-only) | sign-off command |
+| size | about 50,000 placed cells | 51,205 | sign-off command |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 12 of 12, 100%, 28/30 and 20/20 | sign-off command |
+| power at the workload (TT) | | 138.4 mW, of which SRAMs 109.1 | sign-off command |
+| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs pass | sign-off command (`rebuilt`), `make views-check` |
 
-Hold cells by clock pair are in `runs/eco-2.rst`, and the worst paths of
-every mode and corner of the first full run in `runs/route-1.rst`.
+Utilization is the area of every placed instance, SRAMs and taps included
+and fill left out, over the core area. The SRAMs' halos count as free area.
+The starting figure is taken on the floorplan's database and the final one on
+the routed database, as `make checks` prints them (`scripts/utilization.py`).
+
+The hold cells by clock pair, split into SRAM and flop paths, are in
+`doc/integration.rst` and in `build/checks/hold_cells/by_clock_pair.txt`
+after `make checks`.
+
+## Hand-off views
+
+`make views` writes, from the final routed database after the hold ECO and
+fill, into `build/flow/views/`: the GDS that the sign-off judged, the scan
+netlist with its chain description, a LEF abstract, Liberty timing models at
+SS, TT and FF for both modes, each with an early twin for hold, SPEF at the
+three corners, and the SDC of both modes as written and with propagated
+clocks. The abstract and the functional models with their early twins are
+committed under `views/`; the whole sign-off run compares them with the
+rebuilt ones. `make views-check` reads every view back, and
+`make views-check-faults` shows each read-back missing on a damaged view.
+The integration notes (`doc/integration.rst`) say what each view stands for
+and how to use it.
 
 ## Status
 
-The whole sign-off run on the routed GDS of eco-2 gave SIGNOFF PASS, and
-the project's own checks pass on the same database, so the block is signed
-off in the frozen outline. Hold was closed by a scripted ECO stage on the
-routed database (`flow/eco_hold.tcl`), which `make` runs after detailed
-routing. `signoff/pending` is empty and has been removed.
-
-Closed: the specification, interface, integration notes and review table
-(`doc/`), the reference model and its 12 cases, the RTL at full size (W = 12),
-the bench, constraints for both modes, and the flow from synthesis through
-clock trees, routing, fill and GDS, with scan in 8 chains stitched by location
-and the project's own checks, all passing on eco-2.
-
-Open: `make signoff` has not been run end to end from a clean checkout (its
-stages were run one by one into the build folder), and `make views` has not
-been run through make (its script ran on route-2's database). The frozen
-outline is stated here but is not part of the locked limits.
+Closed: the specification, interface, integration notes, release notes and
+review table (`doc/`), the reference model and its 12 cases, the RTL at full
+size (W = 12), the bench, constraints for both modes, the flow from synthesis
+through clock trees, routing, the hold ECO stage, fill and GDS, with scan in
+8 chains stitched by location, the hand-off views, and the project's own
+checks. `make signoff` from a fresh clone runs all of it and gave SIGNOFF
+PASS in runs clean-1, clean-2 and release-1.0.
 
 RTL freeze: the RTL was frozen at commit 667f6bb, the one that landed it; no
 RTL file has changed since. From here an RTL change needs a reason from a
 report, a review or a failing test. The frozen outline, from the floorplan
-script at 52% starting utilization on the frozen RTL and synthesis script, is:
+script at 52% starting utilization on the frozen RTL and synthesis script, is
+fixed in `flow/floorplan.py` and checked by `flow/check_floorplan.py`:
 
 | | width (um) | height (um) | area (um2) |
 |---|---|---|---|
@@ -74,6 +106,46 @@ script at 52% starting utilization on the frozen RTL and synthesis script, is:
 
 The block is flat, with no hardened partition inside it, so its sign-off
 timing is already flat timing.
+
+### Open items and known weaknesses
+
+Nothing is open against a limit. These weaknesses are known and stay:
+
+- The SRAMs are the kit's fakeram and fakeregfile macros, with typical-only
+  Liberty and LEF-only layout. Timing at SS and FF uses the typical view with
+  a 10% derate, power and IR drop use 3 mW per SRAM, and DRC and LVS see the
+  SRAMs as abstracts. Every figure that rests on them is an estimate.
+- Two mutants survive: the equalizer's accept flag stuck at 1 (mutant 11)
+  and the inverted write clock of the 64x64 register file (mutant 16). No
+  test at the ports, registers or netlist can see either; the argument is in
+  the specification's Test section, "Mutants that no test can catch".
+- Hold margin is +7.8 ps at worst. The sign-off command's notes on closing
+  report hold inside a block 4 to 6 ps worse in a top's flat timing than in
+  the block alone, so the margin covers that with little to spare.
+- The timing models are nominal: the writer times the block without its
+  on-chip variation. With the block's 5% OCV, flat port slack at SS is up to
+  35.0 ps (setup) and 20.0 ps (hold) below what the model gives
+  (`make views-check`, release-1.0). The port budgets were signed off with
+  OCV, so a top that meets the budgets is safe; one that times only the
+  models is not.
+- Clock-to-output in the models agrees with flat timing within 1% (largest
+  difference 1.97 ps, dac_valid at SS), the lookup between two load points of
+  the table. The early models take their transitions from the longest path,
+  and the shift-mode arcs from the resets to the outputs carry the longest
+  delay in both models. Paths from the resets are not compared.
+- ASAP7 has one set of extraction rules, so the three SPEF files are equal;
+  the corners differ in the cells' Liberty only.
+- The bench's framer driver acts three eighths of a clk_half period after the
+  edge, since Verilator 5.046 dropped falling clk_dsp events when the driver
+  woke at one (specification, Testbench).
+- Two of the sign-off faults of the project's own checks (`utilization` and
+  `hold_cells`) expect only the check's MISS line with its name, not a
+  particular figure. `tests/faults/in_copy.sh` refuses to
+  damage a database only where `build/` links out of the working tree.
+- The GDS files of two builds differ in the library date of their header, so
+  the GDS is compared by the sign-off command's checks and not byte by byte.
+- The netlist view is linked against the SS Liberty only, and the
+  propagated-clock SDC files are written but not read back.
 
 ## Running it
 
@@ -84,31 +156,37 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/txdsp.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check (`flow/check_floorplan.py`).
+
 `make place` runs the flow through detailed placement and `make gds` through
-the GDS, all into `build/flow/`. `make signoff` rebuilds from a clean checkout
-through the GDS, then runs the whole sign-off and the project's own checks
+the GDS, all into `build/flow/`. `make views` writes the hand-off views.
+`make signoff` rebuilds from a clean checkout through the GDS and the views,
+then runs the whole sign-off, the floorplan check, the project's own checks
 (`make checks`: scan shift through every chain, four-state reset simulation,
 clock skew and insertion, utilization, hold-cell share by clock pair, SLVT
-share and M1 use). `make views` writes the hand-off views (LEF, Liberty per
-corner, netlist, SPEF and SDC); its script ran on route-2's database, and
-the make target itself has not been run.
+share and M1 use) and the read-back of the views (`make views-check`). Pin
+the thread count, as the runs here did: `make signoff NUM_THREADS=8
+SIGNOFF_JOBS=8`, with `SIGNOFF_FLAGS=--release` for a release. On 8 threads
+it took 70 minutes in release-1.0.
 
 The project needs these installed tools: `signoff` (the sign-off command,
-whose verdict is the project's sign-off), Yosys with read_slang, OpenROAD,
-Verilator, Icarus Verilog, KLayout, ImageMagick (`make images` only) and the
-ASAP7 kit with its OpenROAD-flow-scripts platform in `$FLOW_HOME`.
+whose verdict is the project's sign-off), Yosys with read_slang, OpenROAD
+with OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, ImageMagick
+(`make images` only) and the ASAP7 kit with its OpenROAD-flow-scripts
+platform in `$FLOW_HOME`.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, release notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
 | `constraints/` | `func.sdc`, `shift.sdc` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks and the read-back of the views |
+| `views/` | committed hand-off abstract and functional timing models, generated by `make views-update` |
+| `signoff/` | sign-off configuration and locked limits |
+| `tests/` | the reference model's cases and the damaged inputs of the own checks |
 | `runs/` | run table and records |
