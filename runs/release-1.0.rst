@@ -21,10 +21,13 @@ and ``levels`` (no macro is a hardened block). ``lock`` passed 2 of 2,
 rebuilt ones, and a byte compare found them equal too), ``goals`` 4 of 4
 (die area 20,288.6 um2 against at most 20,289), ``faults`` 8 of 8 (the three
 release faults included) and ``record`` 18 of 18 against ``runs/signoff.csv``.
-The run did not use ``--record``: its figures equal those of the record
-(eco-2) and of runs clean-1 and clean-2, all of them, except the RTL
-simulation time (2.79 s against 2.68 s in clean-2), so the record stands as
-committed.
+Its figures equal those of the record (eco-2) and of runs clean-1 and
+clean-2, all of them, except the RTL simulation time (2.79 s against 2.68 s
+in clean-2). After it, the whole command ran once more on the same build with
+``--record`` (``signoff run signoff/txdsp.toml -j 6 --record``, 12 min 42 s),
+which gave "SIGNOFF PASS txdsp: 30 passed; not applicable: frozen, antenna,
+levels, record" (a recording run does not judge the record) and wrote a
+``runs/signoff.csv`` equal byte for byte to the committed one.
 
 The project's own checks: "checks: 7 passed, 0 missed" (scan shift, xprop,
 clock skew, utilization, hold cells, SLVT share, routing layers), the
