@@ -32,6 +32,7 @@ PORT_SIDES = [
 ]
 CHAINS = {0: "clk_dsp", 1: "clk_dsp", 2: "clk_dsp", 3: "clk_dsp", 4: "clk_dsp", 5: "clk_half", 6: "clk_rx", 7: "clk_apb"}
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_")
+TIE_CELLS = ("CORE_TIEHIGH", "CORE_TIELOW")
 FIRST_STAGE = re.compile(r"(^|\.)stage1(\\\[\d+\\\])?\$")
 
 database = sys.argv[1]
@@ -296,6 +297,43 @@ if stitched and chained != scan_flops:
     miss(f"{len(scan_flops - chained)} scan flops are on no chain")
 if not stitched:
     print("chains are not stitched yet")
+
+
+# Flops outside the chains: spares, and the reset synchronizers with their
+# asynchronous reset
+def tied(net):
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getType() in TIE_CELLS
+                                   for iterm in net.getITerms())
+
+
+def spare_fault(inst):
+    """Why a cell is no spare (dont_touch, every input tied, no output used), or None for a spare."""
+    if not inst.isDoNotTouch():
+        return "it is not dont_touch"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal() and not tied(net):
+            return f"its {iterm.getMTerm().getName()} pin is on {net.getName() if net else 'no net'}"
+        if iterm.isOutputSignal() and net is not None and (
+                net.getBTerms() or any(load.isInputSignal() for load in net.getITerms())):
+            return f"its {iterm.getMTerm().getName()} pin drives {net.getName()}"
+    return None
+
+
+spare_flops = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("DFF"):
+        continue
+    fault = spare_fault(inst)
+    if fault is None:
+        spare_flops += 1
+    elif inst.getName().startswith("spare_"):
+        miss(f"{inst.getName()} is named as a spare, but {fault}")
+    elif inst.findITerm("RESETN") is None:
+        miss(f"{inst.getName()} is a non-scan flop on no chain, and no spare since {fault}")
+if spare_flops:
+    on_chains = f"{len(chained)} scan flops on {len(CHAINS)} chains, " if stitched else ""
+    print(f"{on_chains}{spare_flops} spare flops outside the chains")
 
 print(f"{len(misses)} misses")
 sys.exit(1 if misses else 0)

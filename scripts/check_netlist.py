@@ -11,6 +11,7 @@ import kit
 
 netlist, description, database, library_dir = sys.argv[1:5]
 PASS_THROUGH = ("BUF", "HB", "INV")
+TIE_CELLS = ("CORE_TIEHIGH", "CORE_TIELOW")
 misses = []
 
 
@@ -104,6 +105,7 @@ def clock_port(inst):
 
 
 chains = []
+listed_spares = []
 with open(description) as text:
     for line in text:
         words = line.split()
@@ -113,6 +115,8 @@ with open(description) as text:
             chains.append({"number": int(words[1]), "flops": []})
         elif words[0] == "flop":
             chains[-1]["flops"].append((int(words[1]), int(words[2]), words[3]))
+        elif words[0] == "spare":
+            listed_spares.append(words[1])
         elif words[0] != "end":
             chains[-1][words[0]] = words[1]
 
@@ -154,10 +158,50 @@ scan_flops = sum(master.startswith("SDF") for master, _ in written.values())
 if stitched != scan_flops:
     misses.append(f"{stitched} flops in the chains, {scan_flops} scan flops in the netlist")
 
+
+# Flops outside the chains: spares, and the reset synchronizers with their
+# asynchronous reset. The netlist carries no dont_touch, so that is taken from
+# the routed database.
+def tied(net):
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getType() in TIE_CELLS
+                                   for iterm in net.getITerms())
+
+
+def spare_fault(inst, dont_touch):
+    """Why a cell is no spare (dont_touch, every input tied, no output used), or None for a spare."""
+    if not dont_touch:
+        return "it is not dont_touch"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal() and not tied(net):
+            return f"its {iterm.getMTerm().getName()} pin is on {plain(net.getName()) if net else 'no net'}"
+        if iterm.isOutputSignal() and net is not None and (
+                net.getBTerms() or any(load.isInputSignal() for load in net.getITerms())):
+            return f"its {iterm.getMTerm().getName()} pin drives {plain(net.getName())}"
+    return None
+
+
+dont_touch = {plain(inst.getName()) for inst in block.getInsts() if inst.isDoNotTouch()}
+spares = []
+for name, inst in sorted(instances.items()):
+    if not inst.getMaster().getName().startswith("DFF"):
+        continue
+    fault = spare_fault(inst, name in dont_touch)
+    if fault is None:
+        spares.append(name)
+    elif name.startswith("spare_"):
+        misses.append(f"{name} is named as a spare, but {fault}")
+    elif inst.findITerm("RESETN") is None:
+        misses.append(f"{name} is a non-scan flop on no chain, and no spare since {fault}")
+if spares != sorted(listed_spares):
+    misses.append(f"{len(spares)} spare flops in the netlist, {len(listed_spares)} in the description, "
+                  f"differing in {sorted(set(spares) ^ set(listed_spares))[:4]}")
+
 for line in misses[:40]:
     print(line)
 if misses:
     print(f"MISS netlist: {len(misses)} differences")
     sys.exit(1)
+outside = f", {len(spares)} spare flops outside the chains" if spares else ""
 print(f"PASS netlist: {len(written)} instances linked with the routed connections ({', '.join(sorted(unmodelled.split()))} "
-      f"without Liberty), {len(chains)} chains of {stitched} flops as described")
+      f"without Liberty), {len(chains)} chains of {stitched} flops as described{outside}")

@@ -36,11 +36,83 @@ if {[file exists $spef] && [file mtime $spef] > [file mtime $odb]} {
   set parasitics "parasitics estimated from placement"
 }
 
+# Spare cells: dont_touch, every input on a tie cell's net, no output used
+proc is_tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match CORE_TIE* [[[$iterm getInst] getMaster] getType]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc is_spare {inst} {
+  if {![$inst isDoNotTouch]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ![is_tied $net]} {
+      return 0
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        return 0
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# A tie cell that feeds nothing but spares belongs to their group.
+proc is_spare_tie {inst spares} {
+  if {![string match CORE_TIE* [[$inst getMaster] getType]]} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        if {![dict exists $spares [[$load getInst] getName]]} {
+          return 0
+        }
+        incr loads
+      }
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+set spares [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare $inst]} {
+    dict set spares [$inst getName] 1
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_spare_tie $inst $spares]} {
+    dict set spares [$inst getName] 1
+  }
+}
+
 # Hold cells are the buffers that repair_timing -hold inserts, which it names
 # hold followed by a number, and the delay cells of the hold ECO, named
 # eco_hold_ and a number. Taps, fill and decap cells are not counted as
-# standard-cell area.
+# standard-cell area. Spare cells and their tie cells are left out of it as
+# well, so that spares never dilute the hold share.
 set cell_area 0
+set spare_area 0
 set hold_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -48,6 +120,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[dict exists $spares [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^(hold\d+|eco_hold_\d+)$} [$inst getName]]} {
     lappend hold_cells [list [$inst getName] $area]
@@ -103,13 +179,17 @@ foreach key [lsort [dict keys $table]] {
       [expr {100 * ($macro_area + $flop_area) / $cell_area}]]
   }
 }
-puts $out [format "%d hold cells, %d of them on paths that end at a scan input, standard-cell area %.1f um2, %s" \
-  [llength $hold_cells] $scan_cells $cell_area $parasitics]
+set spare_text ""
+if {[dict size $spares] > 0} {
+  set spare_text [format ", %d spare cells of %.1f um2 counted apart" [dict size $spares] $spare_area]
+}
+puts $out [format "%d hold cells, %d of them on paths that end at a scan input, standard-cell area %.1f um2%s, %s" \
+  [llength $hold_cells] $scan_cells $cell_area $spare_text $parasitics]
 close $out
 puts [exec cat $report]
 
 set share [expr {$hold_area / $cell_area}]
 set verdict [expr {$share < $limit ? "PASS" : "MISS"}]
-puts [format "%s hold_cells: %d cells, %.1f um2, %.2f%% of the standard-cell area (limit under %.0f%%), %s" \
-  $verdict [llength $hold_cells] $hold_area [expr {100 * $share}] [expr {100 * $limit}] $report]
+puts [format "%s hold_cells: %d cells, %.1f um2, %.2f%% of the standard-cell area (limit under %.0f%%)%s, %s" \
+  $verdict [llength $hold_cells] $hold_area [expr {100 * $share}] [expr {100 * $limit}] $spare_text $report]
 exit [expr {$verdict eq "MISS"}]

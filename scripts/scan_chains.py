@@ -7,6 +7,7 @@ from openroad import Design, Tech
 
 CHAINS = 8
 PASS_THROUGH = ("BUF", "HB", "INV")
+TIE_CELLS = ("CORE_TIEHIGH", "CORE_TIELOW")
 
 database, netlist, arguments = sys.argv[1:4]
 if not os.path.isfile(database):
@@ -35,9 +36,43 @@ def next_stage(net, port):
     return found
 
 
+def tied(net):
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getType() in TIE_CELLS
+                                   for iterm in net.getITerms())
+
+
+def spare_fault(inst):
+    """Why a cell is no spare (dont_touch, every input tied, no output used), or None for a spare."""
+    if not inst.isDoNotTouch():
+        return "it is not dont_touch"
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isInputSignal() and not tied(net):
+            return f"its {iterm.getMTerm().getName()} pin is on {net.getName() if net else 'no net'}"
+        if iterm.isOutputSignal() and net is not None and (
+                net.getBTerms() or any(load.isInputSignal() for load in net.getITerms())):
+            return f"its {iterm.getMTerm().getName()} pin drives {net.getName()}"
+    return None
+
+
+# Flops outside the chains: spares, and the reset synchronizers with their
+# asynchronous reset
+spare_count = 0
+for inst in block.getInsts():
+    if not inst.getMaster().getName().startswith("DFF"):
+        continue
+    fault = spare_fault(inst)
+    if fault is None:
+        spare_count += 1
+    elif inst.getName().startswith("spare_"):
+        sys.exit(f"MISS scan_shift: {inst.getName()} is named as a spare, but {fault}")
+    elif inst.findITerm("RESETN") is None:
+        sys.exit(f"MISS scan_shift: {inst.getName()} is a non-scan flop on no chain, and no spare since {fault}")
+
 # Chains: scan_in through SI and QN to scan_out
 flop_count = sum(inst.getMaster().getName().startswith("SDF") for inst in block.getInsts())
 plusargs = []
+stitched = 0
 for number in range(CHAINS):
     port = f"scan_out[{number}]"
     net = block.findBTerm(f"scan_in[{number}]").getNet()
@@ -57,7 +92,14 @@ for number in range(CHAINS):
         if length > flop_count:
             sys.exit(f"MISS scan_shift: chain {number} loops")
     plusargs += [f"+length{number}={length}", f"+invert{number}={inversions % 2}"]
+    stitched += length
     print(f"chain {number}: {length} flops, {inversions} inversions")
+
+if stitched != flop_count:
+    sys.exit(f"MISS scan_shift: {stitched} flops on the chains, {flop_count} scan flops in the block")
+if spare_count:
+    plusargs.append(f"+spares={spare_count}")
+    print(f"{stitched} scan flops on {CHAINS} chains, {spare_count} spare flops outside the chains")
 
 with open(arguments, "w") as file:
     file.write(" ".join(plusargs) + "\n")

@@ -65,6 +65,8 @@ module scan_shift_tb;
   int errors;
   int chain_errors;
   string lengths;
+  int spares;
+  string outside;
 
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -79,6 +81,12 @@ module scan_shift_tb;
         $display("MISS scan_shift: chain %0d of %0d flops is longer than this bench allows", chain, length[chain]);
         $finish;
       end
+    end
+
+    // Spare flops outside the chains
+    outside = "";
+    if ($value$plusargs("spares=%d", spares) && spares > 0) begin
+      outside = $sformatf(", %0d spare flops outside the chains", spares);
     end
 
     // A random pattern for each chain, one bit per cycle
@@ -129,9 +137,10 @@ module scan_shift_tb;
     end
 
     if (errors == 0) begin
-      $display("PASS scan_shift: %0d chains shift %0d bits each at 100 MHz, lengths%0s", CHAINS, PATTERN_BITS, lengths);
+      $display("PASS scan_shift: %0d chains shift %0d bits each at 100 MHz, lengths%0s%0s", CHAINS, PATTERN_BITS, lengths,
+               outside);
     end else begin
-      $display("MISS scan_shift: %0d bits wrong over %0d chains, lengths%0s", errors, CHAINS, lengths);
+      $display("MISS scan_shift: %0d bits wrong over %0d chains, lengths%0s%0s", errors, CHAINS, lengths, outside);
     end
     $finish;
   end
