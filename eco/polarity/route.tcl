@@ -1,0 +1,60 @@
+# ECO route of the nets that the netlist, spare and placement stages changed
+source flow/load.tcl
+set eco $::env(ECO_DIR)
+load_design $eco/3_place.odb
+set reports $eco/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+proc read_names {file} {
+  set channel [open $file]
+  set names {}
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] ne ""} {
+      lappend names [lindex $line 0]
+    }
+  }
+  close $channel
+  return $names
+}
+
+# Recorded nets, and every signal net of a new cell
+set nets [dict create]
+foreach name [read_names $eco/records/eco_nets.txt] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+foreach record {eco_cells.txt spare_cells.txt} {
+  foreach name [read_names $eco/records/$record] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+}
+
+# The incremental router sees only changes made inside its session, so each
+# net loses its wire and has one pin taken off and put back. A spare is
+# dont_touch, which is lifted for that moment only.
+global_route -start_incremental
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+puts "nets routed again: [dict size $nets]"
+global_route -end_incremental
+
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+write_db $eco/4_route.odb
