@@ -175,7 +175,7 @@ VIEW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt $(VIEW_MODES:%=_%.sdc)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_min.lib \
-      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_propagated.sdc))
+      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_derates.tsv $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_propagated.sdc))
 
 .PHONY: views views-update views-check views-check-faults views-check-abstract views-check-netlist
 
@@ -209,9 +209,11 @@ $(addprefix $(VIEWS_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc)): $(VIEWS_DIR)/$(TOP)_%.s
 
 # One session for each step of a corner. A session with two corners gave the
 # fast model the slow clock-to-output, and constraints once read can't be
-# taken back for the next mode.
+# taken back for the next mode. Each model step also lists the derate that
+# it added to every input check.
 $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_DIR)/$(TOP)_shift_%.lib \
 $(VIEWS_DIR)/$(TOP)_func_%_min.lib $(VIEWS_DIR)/$(TOP)_shift_%_min.lib \
+$(VIEWS_DIR)/$(TOP)_func_%_derates.tsv $(VIEWS_DIR)/$(TOP)_shift_%_derates.tsv \
 $(VIEWS_DIR)/$(TOP)_func_%_propagated.sdc $(VIEWS_DIR)/$(TOP)_shift_%_propagated.sdc: \
     $(VIEWS_DIR)/timing.sha256 | $(FLOW_LIBS) $(VIEW_LIBS)
 	$(call run_step,views_$*_parasitics,VIEW_STEP=parasitics VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
@@ -271,7 +273,9 @@ views-check-model_%: $(VIEWS_CHECK_DIR)/flat_%_nominal.tsv $(VIEWS_CHECK_DIR)/mo
 	python3 scripts/compare_port_timing.py $(VIEWS_CHECK_DIR)/flat_$* $(VIEWS_CHECK_DIR)/model_$* model_$*
 
 # Each read-back on a damaged copy of its view, where it must miss: a setup
-# arc 5 ps longer, a pin moved by 1 um and two flops of a chain swapped
+# arc 5 ps longer, the setup arcs of the model or the hold arcs of its early
+# twin without their derates, clock-to-output derated in the model as well
+# as by the reader, a pin moved by 1 um and two flops of a chain swapped
 VIEWS_FAULT_DIR := $(VIEWS_CHECK_DIR)/faults
 
 define expect_view_miss
@@ -283,14 +287,31 @@ define expect_view_miss
 	grep "^MISS" $(VIEWS_FAULT_DIR)/$(2).log
 endef
 
-views-check-faults: $(VIEWS_CHECK_DIR)/flat_func_SS_nominal.tsv $(VIEWS_DIR)/$(TOP)_func_SS.lib $(VIEWS_DIR)/$(TOP)_func_SS_min.lib $(VIEWS_DIR)/$(TOP).lef \
-    $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
+# The func_SS pair with one damaged file, whose misses must include a line
+# of the kind given (side, slack or arrival, and timing)
+FAULT_MODEL := $(VIEWS_DIR)/$(TOP)_func_SS.lib
+FAULT_MODEL_MIN := $(VIEWS_DIR)/$(TOP)_func_SS_min.lib
+
+define expect_model_miss
+	VIEW_MODE=func VIEW_CORNER=SS PORT_TIMING=$(VIEWS_FAULT_DIR)/model_$(1) PORT_TIMING_MODEL=$(2) PORT_TIMING_MODEL_MIN=$(3) \
+	  $(STA) scripts/port_timing.tcl > $(VIEWS_FAULT_DIR)/model_$(1).log 2>&1
+	$(call expect_view_miss,python3 scripts/compare_port_timing.py $(VIEWS_CHECK_DIR)/flat_func_SS $(VIEWS_FAULT_DIR)/model_$(1) model_func_SS,$(1))
+	@grep -E -m 1 "$(4)" $(VIEWS_FAULT_DIR)/$(1).log || { echo "views-check-faults: $(1) missed on no $(4) line"; exit 1; }
+endef
+
+views-check-faults: $(VIEWS_CHECK_DIR)/flat_func_SS_nominal.tsv $(FAULT_MODEL) $(FAULT_MODEL_MIN) $(VIEWS_DIR)/$(TOP)_func_SS_derates.tsv \
+    $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
 	@mkdir -p $(VIEWS_FAULT_DIR)
-	python3 scripts/damage_view.py model $(VIEWS_DIR)/$(TOP)_func_SS.lib $(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib
-	VIEW_MODE=func VIEW_CORNER=SS PORT_TIMING=$(VIEWS_FAULT_DIR)/model_func_SS \
-	  PORT_TIMING_MODEL=$(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib PORT_TIMING_MODEL_MIN=$(VIEWS_DIR)/$(TOP)_func_SS_min.lib \
-	  $(STA) scripts/port_timing.tcl > $(VIEWS_FAULT_DIR)/model_func_SS.log 2>&1
-	$(call expect_view_miss,python3 scripts/compare_port_timing.py $(VIEWS_CHECK_DIR)/flat_func_SS $(VIEWS_FAULT_DIR)/model_func_SS model_func_SS,model)
+	python3 scripts/damage_view.py model $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib
+	$(call expect_model_miss,model,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib,$(FAULT_MODEL_MIN),max .*: slack .* \(derated\)$$)
+	python3 scripts/damage_view.py nominal-setup $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS_nominal_setup.lib \
+	  $(VIEWS_DIR)/$(TOP)_func_SS_derates.tsv
+	$(call expect_model_miss,nominal_setup,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_nominal_setup.lib,$(FAULT_MODEL_MIN),max .*: slack .* \(derated\)$$)
+	python3 scripts/damage_view.py nominal-hold $(FAULT_MODEL_MIN) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS_nominal_hold_min.lib \
+	  $(VIEWS_DIR)/$(TOP)_func_SS_derates.tsv
+	$(call expect_model_miss,nominal_hold,$(FAULT_MODEL),$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_nominal_hold_min.lib,min .*: slack .* \(derated\)$$)
+	python3 scripts/damage_view.py derated-output $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS_derated_output.lib
+	$(call expect_model_miss,derated_output,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_derated_output.lib,$(FAULT_MODEL_MIN),max .*: arrival .* \(nominal\)$$)
 	python3 scripts/damage_view.py abstract $(VIEWS_DIR)/$(TOP).lef $(VIEWS_FAULT_DIR)/$(TOP).lef
 	$(call expect_view_miss,$(OPENROAD_PYTHON) scripts/check_abstract.py $(VIEWS_FAULT_DIR)/$(TOP).lef $(FLOW_DIR)/final.odb,abstract)
 	python3 scripts/damage_view.py chains $(VIEWS_DIR)/$(TOP)_chains.txt $(VIEWS_FAULT_DIR)/$(TOP)_chains.txt

@@ -75,11 +75,19 @@ if {$step eq "model"} {
   write_text $sdc [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
 }
 
-set ::clock_tree_built 1
+# The model step reads the port budgets from the clock port, as the model
+# sees its ports, and propagates the clocks itself. An input delay with a
+# reference pin can't be changed later in the session (the sign-off's SDC
+# helper stops it, since OpenSTA crashes after one is deleted), and the
+# input checks below time each port from its own clocks.
+set ::clock_tree_built [expr {$step ne "model"}]
 tee -variable log [list read_sdc $sdc]
 set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $log]
 if {[llength $warnings] > 0} {
   error "constraints: [join $warnings "\n"]"
+}
+if {$step eq "model"} {
+  set_propagated_clock [all_clocks]
 }
 
 # Propagated-clock constraints, with the reference pins of the port budgets
@@ -122,6 +130,140 @@ foreach required [list $generator voltage_map "area : [format %.3f $area];" cell
     error "timing model: $required was not written"
   }
 }
+
+# Walks the model line by line and calls a procedure at each values line of
+# a timing table, with the pin, its direction, the related pin, the timing
+# type, the table and the line. The procedure returns the line, changed or not.
+proc map_timing_values {text command} {
+  set lines {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
+      set pin $name
+      set direction ""
+      set related ""
+      set type ""
+      set table ""
+    } elseif {$pin ne "" && [regexp {^      direction : ([a-z]+);$} $line -> name]} {
+      set direction $name
+    } elseif {$line eq "      timing() \{"} {
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^        related_pin : "([^"]+)";$} $line -> name]} {
+      set related $name
+    } elseif {[regexp {^        timing_type : ([a-z_]+);$} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^        ([a-z_]+)\(} $line -> name]} {
+      set table $name
+    } elseif {$pin ne "" && $type ne "" && [regexp {^          values\("[^"]+"\);$} $line]} {
+      set line [{*}$command $pin $direction $related $type $table $line]
+    }
+    lappend lines $line
+  }
+  return [join $lines "\n"]
+}
+
+# Input checks with the block's derates
+# The writer takes every derate out while it times the block, so its setup
+# and hold arcs are nominal. Each one is moved by the slack that the
+# constraints' derates take off the worst path from that input edge to that
+# clock, so that a top that times the model sees the block's own derated
+# slack at every clocked input. A top's -cell_delay derate does not touch
+# check arcs, so the derate is counted once. Clock-to-output arcs stay
+# nominal, because the top derates them with its own OCV.
+set checks {}
+proc list_check {pin direction clock type table line} {
+  global checks
+  if {$direction ne "input" || ![regexp {^(setup|hold|recovery|removal)_} $type]} {
+    return $line
+  }
+  if {$type ni {setup_rising hold_rising} || $table ni {rise_constraint fall_constraint}} {
+    error "input checks: no derate for $type $table at $pin"
+  }
+  lappend checks [list $pin $clock $type [string range $table 0 3]]
+  return $line
+}
+map_timing_values $model list_check
+if {[llength $checks] == 0} {
+  error "input checks: none in the model"
+}
+
+# Each input is timed from the clock port of each clock that its checks
+# name, the resets too. unset_input_delay without -clock leaves clocked
+# delays in place, so each clock is named.
+proc clear_input_delays {port} {
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [get_ports $port]
+  }
+}
+set check_ports [lsort -unique [lmap check $checks {lindex $check 0}]]
+foreach port $check_ports {
+  clear_input_delays $port
+  foreach clock [lsort -unique [lmap check $checks {if {[lindex $check 0] ne $port} continue; lindex $check 1}]] {
+    set_input_delay 0 -clock [get_clocks $clock] -add_delay [get_ports $port]
+  }
+}
+
+# Worst slack from one edge of an input to the registers and macros of one
+# clock. Paths through to an output are combinational arcs of the model.
+proc check_slack {port clock type rise_fall} {
+  set side [expr {$type eq "setup_rising" ? "max" : "min"}]
+  set worst ""
+  foreach path [find_timing_paths -${rise_fall}_from [get_ports $port] -to [get_clocks $clock] \
+                  -path_delay $side -group_path_count 10 -endpoint_path_count 1] {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]] > 0} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "input checks: no $side path from $port ($rise_fall) to $clock"
+  }
+  return $worst
+}
+
+set derated_slacks [lmap check $checks {check_slack {*}$check}]
+foreach side {early late} {
+  set_timing_derate -$side 1.0 -cell_delay
+  set_timing_derate -$side 1.0 -net_delay
+  set_timing_derate -$side 1.0 -cell_delay [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
+}
+set derates [dict create]
+foreach check $checks derated $derated_slacks {
+  set derate [expr {[check_slack {*}$check] - $derated}]
+  if {$derate < 0} {
+    error "input checks: the derates ease [join $check " "] by [expr {-$derate}] ps"
+  }
+  dict set derates $check $derate
+}
+
+# The ports keep no input delay, so that the clock-to-output paths below
+# start inside the block only.
+foreach port $check_ports {
+  clear_input_delays $port
+}
+
+set rows [list [join {port clock timing_type data nominal_ps derated_ps} "\t"]]
+proc derate_check {pin direction clock type table line} {
+  global derates rows
+  set check [list $pin $clock $type [string range $table 0 3]]
+  if {![dict exists $derates $check]} {
+    return $line
+  }
+  regexp {"([^"]+)"} $line -> nominal
+  set derated [format %.5f [expr {$nominal + [dict get $derates $check]}]]
+  lappend rows [join [list {*}$check $nominal $derated] "\t"]
+  return [string map [list $nominal $derated] $line]
+}
+set model [map_timing_values $model derate_check]
+if {[llength $rows] != [llength $checks] + 1} {
+  error "input checks: [expr {[llength $rows] - 1}] of [llength $checks] derated"
+}
+write_text $views/${library}_derates.tsv "[join $rows "\n"]\n"
 write_text $views/$library.lib $model
 file delete $views/$library.lib.raw
 
@@ -132,64 +274,28 @@ file delete $views/$library.lib.raw
 # with each output arc's delays moved by the gap between the shortest and
 # the longest path to that output, measured flat at each load of the table,
 # without derates as the writer times. Its transitions are the longest
-# path's. A top level reads it with read_liberty -min beside this model
-# with -max.
+# path's, and its input checks are the late model's. A top level reads it
+# with read_liberty -min beside this model with -max.
 if {![regexp {index_1\("([^"]+)"\)} $model -> loads]} {
   error "timing model: no load index"
 }
 set loads [lmap load [split $loads ","] {string trim $load}]
 
-# Walks the model line by line and calls a procedure at each values line of
-# a clock-to-output delay table, with the port, its clock, the table (rise
-# or fall) and the line. An output pin can have other arcs as well, such as
-# a combinational one in the scan-shift mode, which stay as they are.
-proc map_output_delays {text command} {
-  set lines {}
-  set port ""
-  foreach line [split $text "\n"] {
-    if {[regexp {^    pin\("([^"]+)"\) \{$} $line -> name]} {
-      set port $name
-      set output 0
-      set clock ""
-      set type ""
-      set table ""
-    } elseif {$port ne "" && $line eq "      direction : output;"} {
-      set output 1
-    } elseif {$line eq "      timing() \{"} {
-      set clock ""
-      set type ""
-      set table ""
-    } elseif {[regexp {^        related_pin : "([^"]+)";$} $line -> name]} {
-      set clock $name
-    } elseif {[regexp {^        timing_type : ([a-z_]+);$} $line -> name]} {
-      set type $name
-    } elseif {[regexp {^        (cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> name]} {
-      set table $name
-    } elseif {$port ne "" && $output && $type eq "rising_edge" && $table in {cell_rise cell_fall}
-              && [regexp {^          values\("[^"]+"\);$} $line]} {
-      set line [{*}$command $port $clock [string range $table 5 end] $line]
-    }
-    lappend lines $line
-  }
-  return [join $lines "\n"]
+proc is_output_delay {direction type table} {
+  return [expr {$direction eq "output" && $type eq "rising_edge" && $table in {cell_rise cell_fall}}]
 }
 
 set arcs {}
-proc list_arc {port clock rise_fall line} {
+proc list_arc {pin direction clock type table line} {
   global arcs
-  if {$rise_fall eq "rise"} {
-    lappend arcs $port $clock
+  if {[is_output_delay $direction $type $table] && $table eq "cell_rise"} {
+    lappend arcs $pin $clock
   }
   return $line
 }
-map_output_delays $model list_arc
+map_timing_values $model list_arc
 if {[llength $arcs] == 0} {
   error "timing model: no clock-to-output arc"
-}
-foreach side {early late} {
-  set_timing_derate -$side 1.0 -cell_delay
-  set_timing_derate -$side 1.0 -net_delay
-  set_timing_derate -$side 1.0 -cell_delay [get_lib_cells [lmap macro $macros {string cat */ $macro}]]
 }
 proc port_arrival {clock rise_fall port side} {
   set path [find_timing_paths -from [get_clocks $clock] -${rise_fall}_to [get_ports $port] -path_delay $side -group_path_count 1]
@@ -216,19 +322,22 @@ set early [string map [list "library ($library)" "library (${library}_min)" \
   "comment                        : \"$generator\";" \
   "comment                        : \"$generator, early clock-to-output for hold\";"] $model]
 set moved 0
-proc shift_delays {port clock rise_fall line} {
+proc shift_delays {pin direction clock type table line} {
   global gaps moved
+  if {![is_output_delay $direction $type $table]} {
+    return $line
+  }
   regexp {"([^"]+)"} $line -> original
   set values [split $original ","]
-  set port_gaps [dict get $gaps "$port $clock $rise_fall"]
+  set port_gaps [dict get $gaps "$pin $clock [string range $table 5 end]"]
   if {[llength $values] != [llength $port_gaps]} {
-    error "early model: $port has [llength $values] delays and [llength $port_gaps] gaps"
+    error "early model: $pin has [llength $values] delays and [llength $port_gaps] gaps"
   }
   incr moved
   set shifted [join [lmap value $values gap $port_gaps {format %.5f [expr {$value + $gap}]}] ","]
   return [string map [list $original $shifted] $line]
 }
-set early [map_output_delays $early shift_delays]
+set early [map_timing_values $early shift_delays]
 if {$moved != [llength $arcs]} {
   error "early model: $moved tables moved for [expr {[llength $arcs] / 2}] arcs"
 }

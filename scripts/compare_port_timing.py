@@ -4,8 +4,12 @@ import sys
 
 prefix_flat, prefix_model, name = sys.argv[1:4]
 
-# Setup and hold are scalars, exact at the zero input slew that both
-# sessions use, and written to 1e-5 ps. Clock-to-output is looked up in a
+# The model's input checks carry the block's derates, so setup and hold at
+# the inputs are compared with the constraints' derates in both sessions.
+# They are scalars, exact at the zero input slew that both sessions use, and
+# written to 1e-5 ps. Clock-to-output is nominal in the model and derated by
+# the reader, so it is compared without derates in both sessions, and again
+# with them to show that the derate is counted once. It is looked up in a
 # table over the output load, between the points 5.76 and 11.52 fF at the
 # constraints' 10 fF, and the writer folds the wire to the port into that
 # table and into the pin's capacitance, so the lookup between two points
@@ -28,60 +32,89 @@ def label(key):
     return f"{port} {side} {start}->{end}"
 
 
-flat = read(f"{prefix_flat}_nominal.tsv")
-model = read(f"{prefix_model}_nominal.tsv")
-misses = []
-for key in sorted(flat.keys() - model.keys()):
-    misses.append(f"{label(key)}: flat path, none through the model")
-for key in sorted(model.keys() - flat.keys()):
-    misses.append(f"{label(key)}: path through the model, none in flat timing")
+flat = {"derated": read(f"{prefix_flat}_ocv.tsv"), "nominal": read(f"{prefix_flat}_nominal.tsv")}
+model = {"derated": read(f"{prefix_model}_ocv.tsv"), "nominal": read(f"{prefix_model}_nominal.tsv")}
+# Misses by group, so that a few of each kind are printed
+misses = {}
 
-# Judged: setup and hold at clocked inputs, and the longest and shortest
-# clock-to-output
-judged = {"setup and hold": [], "clock-to-output": [], "shortest clock-to-output": []}
-reported = {"unclocked inputs": []}
-for key in sorted(flat.keys() & model.keys()):
+
+def miss(group, text):
+    misses.setdefault(group, []).append(text)
+
+
+for timing in ("derated", "nominal"):
+    for key in sorted(flat[timing].keys() - model[timing].keys()):
+        miss("paths", f"{label(key)}: flat path, none through the model ({timing})")
+    for key in sorted(model[timing].keys() - flat[timing].keys()):
+        miss("paths", f"{label(key)}: path through the model, none in flat timing ({timing})")
+
+judged = {"setup and hold with derates": [], "clock-to-output": [], "shortest clock-to-output": [],
+          "clock-to-output with derates": [], "shortest clock-to-output with derates": []}
+reported = {"unclocked inputs with derates": [], "setup derate in the model": [], "hold derate in the model": []}
+
+
+def compare_slack(group, timing, key):
+    difference = float(model[timing][key]["slack_ps"]) - float(flat[timing][key]["slack_ps"])
+    judged[group].append((difference, key))
+    if abs(difference) > CHECK_TOLERANCE_PS:
+        miss(group, f"{label(key)}: slack {model[timing][key]['slack_ps']} ps in the model, "
+                      f"{flat[timing][key]['slack_ps']} ps flat ({timing})")
+
+
+def compare_arrival(group, timing, key):
+    flat_arrival = float(flat[timing][key]["arrival_ps"])
+    difference = float(model[timing][key]["arrival_ps"]) - flat_arrival
+    judged[group].append((float(model[timing][key]["slack_ps"]) - float(flat[timing][key]["slack_ps"]), key))
+    if abs(difference) > DELAY_TOLERANCE * flat_arrival:
+        miss(group, f"{label(key)}: arrival {model[timing][key]['arrival_ps']} ps in the model, "
+                      f"{flat_arrival:.3f} ps flat ({timing})")
+
+
+# Judged: setup and hold at clocked inputs with derates, and the longest and
+# shortest clock-to-output without and with them
+for key in sorted(flat["derated"].keys() & model["derated"].keys()):
     port, side, start, end = key
-    difference = float(model[key]["slack_ps"]) - float(flat[key]["slack_ps"])
-    if flat[key]["direction"] == "input" and start == "-":
-        reported["unclocked inputs"].append((difference, key))
-    elif flat[key]["direction"] == "input":
-        judged["setup and hold"].append((difference, key))
-        if abs(difference) > CHECK_TOLERANCE_PS:
-            misses.append(f"{label(key)}: slack {model[key]['slack_ps']} ps in the model, {flat[key]['slack_ps']} ps flat")
+    if flat["derated"][key]["direction"] == "input" and start == "-":
+        difference = float(model["derated"][key]["slack_ps"]) - float(flat["derated"][key]["slack_ps"])
+        reported["unclocked inputs with derates"].append((difference, key))
+    elif flat["derated"][key]["direction"] == "input":
+        compare_slack("setup and hold with derates", "derated", key)
     else:
-        judged["clock-to-output" if side == "max" else "shortest clock-to-output"].append((difference, key))
-        if abs(difference) > DELAY_TOLERANCE * float(flat[key]["arrival_ps"]):
-            misses.append(f"{label(key)}: arrival {model[key]['arrival_ps']} ps in the model, "
-                          f"{flat[key]['arrival_ps']} ps flat")
+        compare_arrival("clock-to-output with derates" if side == "max" else "shortest clock-to-output with derates",
+                        "derated", key)
+for key in sorted(flat["nominal"].keys() & model["nominal"].keys()):
+    port, side, start, end = key
+    if flat["nominal"][key]["direction"] == "input" and start != "-":
+        difference = float(flat["nominal"][key]["slack_ps"]) - float(model["nominal"][key]["slack_ps"])
+        reported["setup derate in the model" if side == "max" else "hold derate in the model"].append((difference, key))
+    elif flat["nominal"][key]["direction"] == "output":
+        compare_arrival("clock-to-output" if side == "max" else "shortest clock-to-output", "nominal", key)
 
 
-def largest(entries):
+def largest(entries, what="slack difference"):
     if not entries:
         return "none"
     difference, key = max(entries, key=lambda entry: abs(entry[0]))
-    return f"{len(entries)} paths, largest slack difference {difference:+.3f} ps at {label(key)}"
+    return f"{len(entries)} paths, largest {what} {difference:+.3f} ps at {label(key)}"
 
 
 for group, entries in judged.items():
     print(f"{name}: {group}: {largest(entries)}")
 
-# Reported only: what a single-table model without derates can't carry
+# Reported only: the resets, whose bounds ignore the clock latency that the
+# model's arcs hold, and what the derates add to the model's input checks
+# (flat slack without derates less the model's)
 for group, entries in reported.items():
-    print(f"{name}: not judged, {group}: {largest(entries)}")
-flat_ocv = read(f"{prefix_flat}_ocv.tsv")
-model_ocv = read(f"{prefix_model}_ocv.tsv")
-for side, check in (("max", "setup"), ("min", "hold")):
-    gaps = [(float(model_ocv[key]["slack_ps"]) - float(flat_ocv[key]["slack_ps"]), key)
-            for key in flat_ocv.keys() & model_ocv.keys()
-            if key[1] == side and flat_ocv[key]["direction"] == "input" and key[2] != "-"]
-    print(f"{name}: not judged, {check} with on-chip variation: {largest(gaps)}")
+    what = "slack difference" if group.startswith("unclocked") else "derate"
+    print(f"{name}: not judged, {group}: {largest(entries, what)}")
 
-for line in misses[:40]:
-    print(line)
+for lines in misses.values():
+    for line in lines[:10]:
+        print(line)
 if misses:
-    print(f"MISS {name}: {len(misses)} port paths differ or are missing")
+    print(f"MISS {name}: {sum(len(lines) for lines in misses.values())} port paths differ or are missing")
     sys.exit(1)
-print(f"PASS {name}: {len(judged['setup and hold'])} setup and hold paths within {CHECK_TOLERANCE_PS} ps, "
-      f"{len(judged['clock-to-output'])} longest and {len(judged['shortest clock-to-output'])} shortest "
-      f"clock-to-output paths within {DELAY_TOLERANCE:.0%}")
+print(f"PASS {name}: {len(judged['setup and hold with derates'])} setup and hold paths with derates within "
+      f"{CHECK_TOLERANCE_PS} ps, {len(judged['clock-to-output'])} longest and "
+      f"{len(judged['shortest clock-to-output'])} shortest clock-to-output paths within {DELAY_TOLERANCE:.0%}, "
+      f"without and with derates")

@@ -134,9 +134,9 @@ proc write_port_timing {file} {
   close $channel
 }
 
-# With the constraints' on-chip variation, then without it. The model writer
-# times the block without derates, so only the second set compares arc by
-# arc. The first shows the variation that the model leaves to the top level.
+# With the constraints' derates, then without them. Through the model the
+# derates reach only its delay arcs, as at a top level, and its input checks
+# already carry the block's own.
 write_port_timing ${output}_ocv.tsv
 foreach side {early late} {
   set_timing_derate -$side 1.0 -cell_delay
