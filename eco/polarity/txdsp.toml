@@ -121,7 +121,27 @@ reason = "the APB decode passes only offsets 0x200 to 0x214 to clk_dsp, so the r
 [frozen]
 start = "$base_dir/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.1 is a functional ECO on the signed-off 1.0 layout, which the top has already placed and timed"
+except = [
+  "_89040_", "_89041_", "_89043_", "_89044_", "_89046_",
+  "u_regs_dsp.invert_*", "u_output_stage.inverted_*",
+  "spare_*_flop0",
+]
+reason = """Release 1.1 is a functional ECO on the signed-off 1.0 layout, which the top has already placed and timed. Exceptions: the five gates of the 1.0 cones of apb_prdata bits 8 and 9 (ID), removed when the patched netlist's cones of those registers took their place; the eight new functional flops, which are new sinks of the clk_dsp tree on existing leaf nets; and the 51 spare flops, whose clock pins are tied low and which are counted by the clock tree as added flops. Fill taken out beside the new cells is not a placement change."""
+
+# The ECO's own targets on the frozen figures: the plan's estimate of 8
+# flops and at most 80 gates, plus the 663 spare cells; no 1.0 cell moved;
+# only the five listed gates removed
+[[goal]]
+figure = "cells_added"
+max = 751
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 5
 
 # The committed abstract and functional models of release 1.1, with their
 # early twins, equal the ones that `make eco-views` builds from the ECO
