@@ -285,12 +285,20 @@ def odb_name(name):
     return re.sub(r"([\[\]])", r"\\\1", name)
 
 
+def port_net(name):
+    """The net that an input port's buffer drives, or the port's own net where it has none."""
+    net = block.findBTerm(name).getNet()
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and iterm.getInst().getMaster().getName().startswith("BUF"):
+            return iterm.getInst().findITerm("Y").getNet()
+    return net
+
+
 def base_net(netlist, net):
     """The database net that carries a net of a synthesized netlist, or None."""
     name, pin = netlist.driver.get(net, (None, None))
     if name is None:
-        bterm = block.findBTerm(pin) if pin else None
-        return bterm.getNet() if bterm else None
+        return port_net(pin) if pin and block.findBTerm(pin) else None
     inst = block.findInst(odb_name(name))
     if inst is None:
         return None
@@ -328,9 +336,8 @@ def copy_net(net):
         if name in new_flop_names:
             net_map[net] = create_net(f"eco_net_{plain(net)}")
             return net_map[net]
-        found = base_net(new, net) if key.startswith("port") else None
         if key.startswith("port"):
-            net_map[net] = found
+            net_map[net] = port_net(key[5:])
         else:
             inst = block.findInst(odb_name(name))
             if inst is None:
@@ -427,7 +434,7 @@ def difference(key):
 def leaf_net(key):
     """The database net of a leaf key, new flops included."""
     if key.startswith("port "):
-        return block.findBTerm(key[5:]).getNet()
+        return port_net(key[5:])
     name, pin = key.rsplit("/", 1)
     if name in new_flop_names:
         return net_map[new.cells[name][1]["QN"]]

@@ -37,21 +37,39 @@ foreach record {eco_cells.txt spare_cells.txt} {
   }
 }
 
-# The incremental router sees only changes made inside its session, so each
-# net loses its wire and has one pin taken off and put back. A spare is
-# dont_touch, which is lifted for that moment only.
+# The incremental router sees only changes made inside its session, and a
+# net that had no wire when the session began is routed only if it is made
+# in the session. So each net loses its wire and is made again under its
+# name with the same pins. A spare is dont_touch, which is lifted for that
+# moment only.
 global_route -start_incremental
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  set inst [$iterm getInst]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch $held
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  set held {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lappend held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  foreach iterm $iterms done $held {
+    [$iterm getInst] setDoNotTouch $done
+  }
+  foreach bterm $bterms {
+    $bterm connect $net
+  }
 }
 puts "nets routed again: [dict size $nets]"
 global_route -end_incremental
