@@ -49,10 +49,12 @@ dict for {name net} $nets {
   }
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
-  set held {}
+  set held [dict create]
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    lappend held [$inst isDoNotTouch]
+    if {![dict exists $held [$inst getName]]} {
+      dict set held [$inst getName] [$inst isDoNotTouch]
+    }
     $inst setDoNotTouch 0
     $iterm disconnect
   }
@@ -64,14 +66,24 @@ dict for {name net} $nets {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  foreach iterm $iterms done $held {
-    [$iterm getInst] setDoNotTouch $done
+  dict for {inst_name done} $held {
+    [$block findInst $inst_name] setDoNotTouch $done
   }
   foreach bterm $bterms {
     $bterm connect $net
   }
 }
 puts "nets routed again: [dict size $nets]"
+
+set loose 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    incr loose
+  }
+}
+if {$loose > 0} {
+  error "$loose spare cells lost dont_touch"
+}
 global_route -end_incremental
 
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
