@@ -15,3 +15,19 @@ txdsp,setup_slack_ns,0.034544
 txdsp,synth_cells,50507
 txdsp,timed_endpoints,26111
 txdsp,wire_length_um,245900
+txdsp-polarity,bench_block_cycles,128
+txdsp-polarity,bench_latency_cycles,560
+txdsp-polarity,bench_latency_spread_cycles,0
+txdsp-polarity,cell_area_um2,7094.77
+txdsp-polarity,core_area_um2,18736.8
+txdsp-polarity,die_area_um2,20288.6
+txdsp-polarity,excepted_endpoints,2636
+txdsp-polarity,exceptions,34
+txdsp-polarity,hold_slack_ns,0.008015
+txdsp-polarity,max_delays_ns,14.16
+txdsp-polarity,period_ns,0.96
+txdsp-polarity,power_mw,138.447
+txdsp-polarity,setup_slack_ns,0.034397
+txdsp-polarity,synth_cells,50802
+txdsp-polarity,timed_endpoints,26144
+txdsp-polarity,wire_length_um,248945

@@ -23,7 +23,17 @@ from openroad import Design, Tech
 base_odb, base_netlist, eco_netlist, lib_dir, out_odb, record_dir = sys.argv[1:7]
 XOR_CELL = "XOR2x1_ASAP7_75t_R"
 AND_CELL = "AND2x2_ASAP7_75t_R"
-NOR_CELL = "NOR2x1_ASAP7_75t_R"
+NOR_CELL = "NOR2x2_ASAP7_75t_R"
+
+# New gates one drive strength up from synthesis, since their loads sit
+# further apart than synthesis assumed (INVx1 and NOR2x1 broke the 320 ps
+# slew limit at SS on the first ECO database)
+STRONGER = {"INVx1": "INVx2", "NAND2x1": "NAND2x2", "NOR2x1": "NOR2x2"}
+
+
+def stronger(master_name):
+    kind, vt = master_name.split("_ASAP7_75t_")
+    return f"{STRONGER.get(kind, kind)}_ASAP7_75t_{vt}"
 DONT_USE = ["*x1p*_ASAP7*", "*xp*_ASAP7*", "SDF*", "ICG*", "DFFHQx4*"]
 
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|fake)")
@@ -358,7 +368,7 @@ def copy_net(net):
     if master_name.startswith("BUF"):
         net_map[net] = copy_net(pins["A"])
         return net_map[net]
-    inst = odb.dbInst_create(block, masters[master_name], f"eco_cell_{name}")
+    inst = odb.dbInst_create(block, masters[stronger(master_name)], f"eco_cell_{name}")
     created_cells.append(inst)
     output = create_net(f"eco_net_{plain(net)}")
     net_map[net] = output
@@ -560,7 +570,7 @@ def mapped_net(net):
 
 
 for name, (master_name, pins) in sorted(mapped_cells.items()):
-    inst = odb.dbInst_create(block, masters[master_name], f"eco_difference_cell_{name.strip('_')}")
+    inst = odb.dbInst_create(block, masters[stronger(master_name)], f"eco_difference_cell_{name.strip('_')}")
     created_cells.append(inst)
     for pin, net in pins.items():
         inst.findITerm(pin).connect(mapped_net(net))
@@ -699,6 +709,7 @@ for name in new_flop_names:
     neighbours = [inst for inst in neighbours if inst is not None]
     nearest = min(neighbours, key=lambda inst: distance(location(inst), spots[flop.getName()]))
     flop.findITerm("CLK").connect(nearest.findITerm("CLK").getNet())
+    touched_nets.add(nearest.findITerm("CLK").getNet())
     print(f"{name}: clock {nearest.findITerm('CLK').getNet().getName()}, as {nearest.getName()}")
 
 

@@ -30,7 +30,7 @@ foreach record {eco_cells.txt spare_cells.txt} {
   foreach name [read_names $eco/records/$record] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [lsearch -exact {SIGNAL CLOCK} [$net getSigType]] >= 0} {
         dict set nets [$net getName] $net
       }
     }
@@ -40,15 +40,9 @@ foreach record {eco_cells.txt spare_cells.txt} {
 # The incremental router sees only changes made inside its session, and a
 # net that had no wire when the session began is routed only if it is made
 # in the session. So each net loses its wire and is made again under its
-# name with the same pins. A spare is dont_touch, which is lifted for that
-# moment only.
-global_route -start_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
+# name with the same pins and type. A spare is dont_touch, which is lifted
+# for that moment only.
+proc hold_off {iterms} {
   set held [dict create]
   foreach iterm $iterms {
     set inst [$iterm getInst]
@@ -56,6 +50,26 @@ dict for {name net} $nets {
       dict set held [$inst getName] [$inst isDoNotTouch]
     }
     $inst setDoNotTouch 0
+  }
+  return $held
+}
+
+proc restore {block held} {
+  dict for {inst_name done} $held {
+    [$block findInst $inst_name] setDoNotTouch $done
+  }
+}
+
+global_route -start_incremental
+dict for {name net} $nets {
+  set iterms [$net getITerms]
+  set held [hold_off $iterms]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set type [$net getSigType]
+  set bterms [$net getBTerms]
+  foreach iterm $iterms {
     $iterm disconnect
   }
   foreach bterm $bterms {
@@ -63,15 +77,14 @@ dict for {name net} $nets {
   }
   odb::dbNet_destroy $net
   set net [odb::dbNet_create $block $name]
+  $net setSigType $type
   foreach iterm $iterms {
     $iterm connect $net
-  }
-  dict for {inst_name done} $held {
-    [$block findInst $inst_name] setDoNotTouch $done
   }
   foreach bterm $bterms {
     $bterm connect $net
   }
+  restore $block $held
 }
 puts "nets routed again: [dict size $nets]"
 
