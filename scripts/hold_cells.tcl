@@ -108,7 +108,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # Hold cells are the buffers that repair_timing -hold inserts, which it names
 # hold followed by a number, and the delay cells of the hold ECO, named
-# eco_hold_ and a number. Taps, fill and decap cells are not counted as
+# eco_hold_ and a number, or eco_polarity_hold_ and a number in the repair
+# of release 1.1. Taps, fill and decap cells are not counted as
 # standard-cell area. Spare cells and their tie cells are left out of it as
 # well, so that spares never dilute the hold share.
 set cell_area 0
@@ -125,7 +126,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^(hold\d+|eco_hold_\d+)$} [$inst getName]]} {
+  if {[regexp {^(hold\d+|eco_hold_\d+|eco_polarity_hold_\d+)$} [$inst getName]]} {
     lappend hold_cells [list [$inst getName] $area]
   }
 }
