@@ -238,11 +238,12 @@ VIEW_CHECKS := abstract netlist $(VIEW_MODELS:%=model_%)
 STA := sta -no_init -exit
 
 # Every read-back runs even when an earlier one misses, and the last line
-# counts them.
+# counts them. VIEW_MAKE_FLAGS reaches the inner makes, which -o does not:
+# the ECO's view rules pass their -o through it.
 views-check:
 	@passed=0; missed=0; \
 	for name in $(VIEW_CHECKS); do \
-	  if $(MAKE) --no-print-directory views-check-$$name; \
+	  if $(MAKE) --no-print-directory $(VIEW_MAKE_FLAGS) views-check-$$name; \
 	  then passed=$$((passed + 1)); \
 	  else missed=$$((missed + 1)); \
 	  fi; \

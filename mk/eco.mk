@@ -54,6 +54,10 @@ $(ECO_DIR)/lib: | $(FLOW_LIBS)
 	@mkdir -p $(ECO_DIR)
 	ln -sfn ../../flow/lib $@
 
+# The stages are left out of the makes that the view rules below start with
+# the ECO's folder as FLOW_DIR.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
+
 # 1. The patched RTL, synthesized with the 1.0 synthesis script
 eco-synth: $(ECO_DIR)/synth/1_synth.v
 
@@ -118,17 +122,15 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/final.sha256 | $(ECO_DIR)/lib
 	$(call eco_step,6_fill,$(ECO_OPENROAD) $(ECO_SOURCE_DIR)/fill.tcl)
 
 # 8. GDS and a picture with the ECO and spare cells marked
-# The view rules below run make again with the ECO's folder as FLOW_DIR,
-# where the flow's own GDS rule serves.
-ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/gds.py
 	$(call eco_step,7_gds,$(PYTHON_EXE) flow/gds.py $(ECO_DIR)/final.def $@)
-endif
 
 $(ECO_DIR)/reports/routed.png: $(ECO_DIR)/final.odb $(ECO_SOURCE_DIR)/image.py flow/image.py
 	$(call eco_step,7_image,$(PYTHON_EXE) $(ECO_SOURCE_DIR)/image.py $(ECO_DIR)/final.def $(ECO_DIR)/records $@)
 
 eco-flow: $(ECO_DIR)/final.gds $(ECO_DIR)/reports/routed.png
+
+endif
 
 eco-image: $(ECO_DIR)/reports/routed.png
 	convert $< -resize 900x -colors 32 PNG8:doc/images/routed-1.1.png
@@ -137,7 +139,8 @@ eco-image: $(ECO_DIR)/reports/routed.png
 # ECO's folder. The database is made by the stages above, so -o keeps the
 # view rules from remaking it through the 1.0 flow's stages.
 ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_VIEW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) -o $(ECO_DIR)/final.odb
+ECO_VIEW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+  VIEW_MAKE_FLAGS="-o $(ECO_DIR)/final.odb" -o $(ECO_DIR)/final.odb
 
 eco-views: $(ECO_DIR)/final.gds
 	$(ECO_VIEW_MAKE) views
