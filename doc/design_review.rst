@@ -202,7 +202,79 @@ Hand-off views
        port slack at SS is up to 35.0 ps (setup) and 20.0 ps (hold) below the
        model's.
      - serious
-     - Open, as no model writer here carries derates. The integration notes
-       tell the top to keep the port budgets, which were signed off with
-       OCV, or to time the block flat from the netlist and SPEF.
-     - ``make views-check`` reports the gap, not judged
+     - Since release 1.1 (and in the renewed 1.0 models) each input setup
+       arc of the model and hold arc of the early twin carries the gap
+       between flat slack with and without the block's derates. See E2 for
+       clock-to-output.
+     - ``make views-check`` (setup and hold with derates within 0.01 ps in
+       all six models), ``make views-check-faults`` (a model with nominal
+       input arcs misses)
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (tributary polarity by a functional ECO on the 1.0
+database, spare cells and models with on-chip variation) was reviewed in the
+same way before the work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan put the 1.1 RTL into ``rtl/`` and rebuilt 1.0 from a
+       reversed patch. ``design.json`` feeds both the flow and the 1.0
+       configuration, so 1.0's own sign-off would compare the 1.0 layout with
+       the 1.1 RTL: ``rtl`` fails on ID [15:8] (0x01 in the layout, 0x02 in
+       the RTL), on the SKEW read-back and on the DAC registers, and the
+       bench and mutants judge the wrong RTL.
+     - serious
+     - ``rtl/``, ``tb/``, ``flow/`` stages and ``signoff/txdsp.toml`` stay
+       at 1.0. The change is a forward patch in ``eco/polarity/`` applied to
+       a copy in ``build/``, and the ECO has its own configuration
+       (``txdsp-polarity``) with its own views and record rows.
+     - ``make signoff`` and ``make eco-signoff`` from one clone
+       (release-1.1)
+   * - E2
+     - Building the block's OCV into clock-to-output counts it twice, since
+       the reader's ``set_timing_derate -late 1.05 -cell_delay`` derates the
+       model's arcs again (dac_valid at SS: about 367 ps in the model against
+       350 ps flat).
+     - serious
+     - Only input setup arcs (late models) and input hold arcs (early twins)
+       carry the derates. Clock-to-output stays nominal and the top derates
+       it.
+     - ``make views-check`` (clock-to-output judged with and without
+       derates), ``make views-check-faults`` (a model with derated
+       clock-to-output misses)
+   * - E3
+     - Spare scan flops on no chain stop ``make views`` and make the
+       floorplan check miss.
+     - serious
+     - Spare flops are plain non-scan flops with clock and data tied low,
+       outside the chains, and the scan view, the floorplan check and the
+       scan shift check count them apart.
+     - ``make eco-signoff`` (scan view, floorplan check, scan shift on the
+       ECO database), ``tests/spares/run.sh``, the ECO's fault
+       ``clocked_spare_flop``
+   * - E4
+     - The plan repaired hold before the ECO database was extracted, so new
+       nets would be timed on the base's stale SPEF, and cells inserted after
+       detailed routing need their own route.
+     - minor
+     - The base flow's order: ECO route, extraction in a session of its
+       own, repair with its own incremental route, fill, GDS and the final
+       extraction.
+     - ``make eco-flow`` stages 4 to 7
+   * - E5
+     - Hold repair limited to new paths can miss paths that the router
+       disturbed, with hold margin at +7.8 ps.
+     - minor
+     - Repair wherever the extracted timing of the whole block misses after
+       the ECO route, with the margins of the 1.0 hold ECO.
+     - the ECO's whole sign-off at SS, TT and FF in both modes

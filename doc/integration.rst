@@ -7,6 +7,37 @@ Every figure below names the run that made it. Runs are listed in the run
 table of ``runs/``, and the release's run is release-1.0, made from commit
 6187299.
 
+Release 1.1
+-----------
+
+Release 1.1 adds per-tributary polarity inversion of the DAC codes as a
+functional ECO on the 1.0 layout. For the top level it changes little:
+
+* The outline, the pins, their layers and their order are those of 1.0, and
+  so are the ports. The abstract of 1.1 (``eco/polarity/views/txdsp.lef``) is
+  equal to the 1.0 LEF apart from its header line, since the ECO cells sit
+  below M4 and the obstructions cover M1 to M8 in both.
+* SKEW gains the four invert bits [3], [7], [11] and [15], and ID [15:8]
+  reads 0x02 (:doc:`interface`). With every invert bit 0 the ports behave as
+  in 1.0. Software that wrote ones to those bits under 1.0 now inverts.
+* Every 1.0 cell keeps its place. The clock tree gains only the eight new
+  flops on existing leaf nets, and skew, insertion and port budgets stay
+  within the same limits (figures in ``runs/release-1.1.rst``).
+* 663 spare cells in 51 groups, spread over every band, are there for
+  later metal-only ECOs. Their flops are on no scan chain, so the chain
+  description of 1.1 lists them apart.
+* The timing models of 1.1 and the renewed models of 1.0 carry the block's
+  on-chip variation in their input setup arcs (late model) and input hold
+  arcs (early twin): a top that reads only the models is never more
+  optimistic at an input than the block's sign-off. Clock-to-output stays
+  nominal, and the top derates it with its own OCV, as it derates its own
+  cells (5% on cells and nets, 10% on the SRAMs, as in the block).
+
+``make eco-views`` writes the 1.1 views into ``build/eco/polarity/views/``,
+and the abstract and functional models of 1.1 are committed under
+``eco/polarity/views/``. Everything below holds for both releases unless a
+figure names a 1.1 run.
+
 Views
 -----
 
@@ -41,8 +72,8 @@ and their ``_min`` twins                                      with early twins
 Each timing model was written in an OpenROAD session of its own, with one
 corner loaded, from constraints without ``set_driving_cell``, so that the
 top level adds its own driver. SS is 0.63 V and 100 C, TT 0.7 V and 25 C,
-and FF 0.77 V and 0 C. The models time the block without its on-chip
-variation and without source latency: the clock tree's latency is inside
+and FF 0.77 V and 0 C. The models' delay arcs are nominal and carry no
+source latency: the clock tree's latency is inside
 their arcs, and each clock pin has ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs with the insertion delays of the final tree.
 Each also gives the block's outline as its area (20,288.6 um2) and the
@@ -62,6 +93,17 @@ every load of the table. Read the pair as::
 The early twins keep the longest path's output transitions. In the shift
 mode, the resets have combinational arcs to some outputs (through the
 synchronizer bypass), and those carry the longest delay in both models.
+
+The writer drops every derate, so a later step of the same session adds
+them to the input checks. For each input check arc (port, clock, setup or
+hold, rise or fall) it measures the worst slack to that clock with the
+constraints' derates and without, and adds the difference to the arc in
+both the model and its early twin. At SS the added margin is 2.7 to 35.0 ps
+(``fr_valid`` setup goes from 332.6 ps to 366.5 ps on its rising edge, and
+``apb_paddr[8]`` hold from -6.0 ps to 12.2 ps). Clock-to-output arcs stay
+nominal, since a reader's ``set_timing_derate -cell_delay`` derates them
+again and the derate would count twice. The paragraph below describes the
+1.0 read-back, before the derates were added.
 
 Read-back (``make views-check``, release-1.0): the LEF was read into OpenDB
 with the kit's technology LEF and held to the routed database (outline, all

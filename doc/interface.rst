@@ -5,6 +5,11 @@ This document gives what is seen at the ports and registers of ``txdsp``. The
 formats of header words, feedback messages and pilot RAM words, and the
 arithmetic behind the DAC codes, are in :doc:`specification`.
 
+It covers releases 1.0 and 1.1. Release 1.1 adds a polarity inversion of each
+DAC tributary, and it differs from 1.0 only in the SKEW and ID registers and in
+the codes of an inverted tributary. Those places are marked 1.1 below, and
+everything else holds for both releases. The ports are the same in both.
+
 Ports
 -----
 
@@ -99,6 +104,13 @@ DAC port
 Each block gives 48 consecutive cycles with ``dac_valid`` high. The codes and
 tag are 0 whenever ``dac_valid`` is low.
 
+In 1.1 a tributary whose invert bit is set in SKEW drives the bitwise
+complement of its 1.0 code in all 48 valid cycles of the block, as
+:doc:`specification` explains under Polarity. Its code is still 0 while
+``dac_valid`` is low, and ``dac_valid`` and ``dac_tag`` do not depend on the
+invert bits. With every invert bit 0, each port of 1.1 carries the same value
+as in 1.0 in every cycle, apart from ``apb_prdata`` on a read of ID.
+
 Register map
 ------------
 
@@ -108,7 +120,8 @@ read as 0.
 ======  ===============  ========  ======  ==========================================
 offset  name             domain    access  fields
 ======  ===============  ========  ======  ==========================================
-0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] 0x01, [7:0] W
+0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] release (0x01
+                                           in 1.0, 0x02 in 1.1), [7:0] W
 0x004   RESET_STATUS     clk_apb   RO      [0] clk_half registers in reset (rst_half_n
                                            or rst_dsp_n), [1] clk_dsp registers in
                                            reset (rst_dsp_n), [2] clk_rx registers in
@@ -116,7 +129,9 @@ offset  name             domain    access  fields
 0x100   FRAMER_ERRORS    clk_half  RO/WC   [15:0] framer error count, saturating
 0x104   BLOCK_COUNT      clk_half  RO      [15:0] blocks whose last word was accepted since
                                            reset, wrapping (abandoned blocks not counted)
-0x200   SKEW             clk_dsp   RW      [2:0] xi, [6:4] xq, [10:8] yi, [14:12] yq delay
+0x200   SKEW             clk_dsp   RW      [2:0] xi, [6:4] xq, [10:8] yi,
+                                           [14:12] yq delay, and in 1.1 [3] xi,
+                                           [7] xq, [11] yi, [15] yq invert
 0x204   ARM              clk_dsp   RW      write: [15:0] block number a, [16] bank t,
                                            [31] cancel; read: [15:0] a, [16] t of the
                                            armed swap or the last one armed,
@@ -139,6 +154,13 @@ to                                         through 0x7FC
 RO/WC registers are cleared by any write. Every register of a domain is
 cleared by that domain's reset, except the pilot RAM, whose contents are
 undefined after power-up and kept through every reset.
+
+Software tells the releases apart by ID [15:8]. In 1.0, bits 3, 7, 11 and 15
+of SKEW are ignored and read as 0. In 1.1 they read back as written, and
+rst_dsp_n clears them with the delays. Software that wrote ones to those bits
+under 1.0 will invert the matching tributaries under 1.1. For example, 0xFFFF
+sets every delay to 7 in 1.0 but also inverts all four tributaries in 1.1, so
+such software must write 0x7777 instead.
 
 Where requests meet
 -------------------
@@ -185,6 +207,10 @@ Register handshakes and resets
   for that handshake to finish. A transfer whose setup cycle falls in the last
   two cycles of rst_apb_n's release completes one cycle late.
 
-SKEW writes
-  A new SKEW value takes effect at the next block's read, never within a
-  block.
+SKEW writes and block reads
+  The output stage takes the four delays, and in 1.1 the four invert bits,
+  from SKEW in the cycle in which a block's read starts, and holds them for
+  the whole block. A SKEW write applies from the first block whose read starts
+  after the write has completed. A block whose read starts while the write is
+  in progress gets either the old or the new value, and takes every field from
+  that one value, so no block mixes two settings.

@@ -1,6 +1,80 @@
 Release notes
 =============
 
+1.1
+---
+
+Release 1.1 adds per-tributary polarity inversion of the DAC codes, made as a
+functional ECO on the 1.0 layout, places spare cells for later metal-only
+ECOs, and gives timing models that carry the block's on-chip variation at the
+inputs. Release 1.0 stays buildable and signed off from the same checkout
+(``make signoff``), and release 1.1 is built and signed off by
+``make eco-signoff``. The figures and verdicts are in ``runs/release-1.1.rst``.
+
+The change
+~~~~~~~~~~
+
+SKEW gains an invert bit for each tributary: [3] xi, [7] xq, [11] yi and
+[15] yq. Each is taken with its tributary's delay at the start of a block's
+read and held for the block, and with it set the tributary's code is the
+bitwise complement of the 1.0 code, which exactly undoes a P/N swap of an
+offset-binary DAC (:doc:`specification`). ID [15:8] reads 0x02.
+
+The RTL, bench, model and case changes are patches in ``eco/polarity/``,
+applied by make to a copy in ``build/``. The patched RTL is synthesized with
+the 1.0 synthesis script, and the ECO stages in ``eco/polarity/`` edit a copy
+of the routed and filled 1.0 database:
+
+- 36 registers change their next state (32 DAC port registers, four SKEW
+  read-back bits of ``regs_dsp``) and keep their 1.0 cone. Each gets an XOR2
+  in front of D whose other input is the difference between its new and old
+  next state: one NOR2 for each tributary from its held invert bit and the
+  existing clear of the DAC registers, and 12 gates mapped by ABC for the
+  read-back bits.
+- Eight new scan flops (four invert bits, four held copies) take their
+  cones from the patched netlist, hang on the leaf net of a neighbour in the
+  same clock domain and go into the chain beside that neighbour.
+- The two ID bits of ``apb_prdata`` take the patched netlist's cone, and the
+  five gates of their old cone are removed.
+- 85 new cells in all (8 flops and 77 gates), 663 spare cells, and two hold
+  delay cells from the repair of the whole block after the ECO route.
+
+Compatibility
+~~~~~~~~~~~~~
+
+With every invert bit 0 the ports behave as in 1.0 cycle for cycle, apart
+from the ID read-back. Software that wrote ones to the unused SKEW bits 3, 7,
+11 or 15 under 1.0 now inverts those tributaries, and must write zeros there
+(0x7777 in place of 0xFFFF, for example). The outline, pins and pin order are
+those of 1.0.
+
+Renewed views
+~~~~~~~~~~~~~
+
+The view script now adds the block's derates to the input setup arcs of the
+late models and the input hold arcs of the early twins, and the read-back
+judges them with derates. This renewed the committed 1.0 models
+(``views/txdsp_func_SS.lib``, ``_TT``, ``_FF`` and their ``_min`` twins)
+from the unchanged 1.0 database. Only check values changed, by 2.7 to
+35.0 ps at SS. The 1.0 LEF did not change. The 1.1 views are committed under
+``eco/polarity/views/``.
+
+Weaknesses of 1.1
+~~~~~~~~~~~~~~~~~
+
+- Everything listed for 1.0 below, except the nominal input arcs of the
+  models, still holds.
+- Clock-to-output in the models stays nominal by design. The reset arcs of
+  the models subtract clock latency while the block bounds the resets with
+  ``set_max_delay -ignore_clock_latency``, so they are optimistic by up to
+  209 ps at SS. Paths from the resets are reported by the read-back, not
+  judged.
+- The difference terms of the ECO were found from truth tables over the
+  registers that feed them. ``equiv`` and ``rtl`` of the sign-off command
+  then proved the patched layout against the patched netlist and RTL.
+- The spare flops have no scan access, so a later ECO that uses one makes a
+  flop that the chains cannot test.
+
 1.0
 ---
 

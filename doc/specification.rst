@@ -10,6 +10,14 @@ transforms back, discards the overlap and drives four 8-bit DAC codes. It is
 one flat hard block in ASAP7 at 1.0417 GHz, with 14 SRAM macros and about
 50,000 placed cells.
 
+Release 1.1 adds one function to release 1.0, a polarity inversion of each DAC
+tributary that software sets in the SKEW register (see `Polarity (release
+1.1)`_). It is made as a functional ECO on the 1.0 layout, and the same ECO
+places spare cells for later metal-only changes (see `Spare cells (release
+1.1)`_).
+Everything else in this document holds for both releases, and what holds for
+1.1 alone is marked.
+
 This document is the plan of record. The ports and registers are in
 :doc:`interface`, and the review findings and their tests are in
 :doc:`design_review`. Where a number below is needed by the testbench or the
@@ -418,12 +426,62 @@ impulse response must therefore fit in 16 - 7 = 9 samples, a system rule. The
 delays are taken from SKEW at the start of each block's read, so no block
 mixes two settings.
 
+Polarity (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+A differential DAC driver whose P and N lines are swapped on the board negates
+its tributary. Release 1.1 lets software undo that for each tributary on its
+own, so board variants that swap one or more of the four pairs are served by
+the same engine.
+
+Each tributary has an invert bit in SKEW (bit 3 for xi, 7 for xq, 11 for yi
+and 15 for yq). With the bit set, the tributary drives NOT c, the bitwise
+complement of the code c that 1.0 drives for the same sample and delay, in
+all 48 valid cycles of the block. The invert bits are taken from SKEW with the
+delays at the start of each block's read and held for the whole block.
+rst_dsp_n clears them, so after reset no tributary is inverted. The complement
+is formed between the skew tap and the DAC port registers, in the same cycle,
+so it adds no latency. While ``dac_valid`` is low the codes stay 0, inverted
+or not.
+
+The complement is the exact undoing of a P/N swap because the codes are two's
+complement and the DAC converts offset binary. The DAC sees u = c XOR 0x80
+(that is, c + 128) and drives a level of u - 127.5 LSB, which is c + 1/2. A
+P/N swap turns u into 255 - u, the level -(c + 1/2). In two's complement
+NOT c = -c - 1, so NOT c gives the level -c - 1/2, exactly the swapped one, and
+a swapped board turns NOT c back into u. The complement maps 127 to -128 and
+-128 to 127, so no saturation is needed. Plain negation would be wrong twice
+over, since -c is one LSB away from the swapped level and -(-128) does not fit
+in 8 bits.
+
+For example, a pass-through block gives codes near 42. The DAC sees 42 as
+0xAA (170), 42.5 LSB above midscale, and a swapped board drives
+255 - 170 = 85, 42.5 LSB below. With the invert bit set the port drives
+NOT 42 = -43 (0xD5), which the DAC sees as 0x55 (85), and the swap makes it
+170 again:
+
+======  ==============  ======  ==================  ======================
+c       DAC sees c      NOT c   DAC sees NOT c      after the swap
+======  ==============  ======  ==================  ======================
+42      170             -43     85                  170
+-14     114             13      141                 114
+127     255             -128    0                   255
+-128    0               127     255                 0
+======  ==============  ======  ==================  ======================
+
+With every invert bit 0, the ports of 1.1 carry the same values as those of
+1.0 in every cycle, apart from the read-back of ID. A block still leaves every
+128 clk_dsp cycles, its latency is the one given in `Latency`_ (560 cycles),
+and the latency spread is 0. Software that wrote ones to the unused bits of
+SKEW under 1.0 now inverts, as :doc:`interface` explains.
+
 DAC port
 ~~~~~~~~
 
 ``dac_valid`` is high for 48 consecutive clk_dsp cycles per block. In those
 cycles the four codes and ``dac_tag`` (the low 12 bits of the block number)
-are driven, and outside them all of them are 0.
+are driven, and outside them all of them are 0, in 1.1 whatever the invert
+bits.
 
 Latency
 -------
@@ -545,10 +603,41 @@ the strip. ASAP7's scan flip-flop has only QN, so chains invert. The scan
 ports are declared in the RTL, with ``scan_out`` driven low until the chains
 are stitched.
 
+Release 1.1 adds eight functional flops, the four invert bits of SKEW in
+``regs_dsp`` and their four held copies in ``output_stage``. They are scan
+flops like every other functional flop. Each is stitched into the clk_dsp
+chain beside a nearby flop on its own clock leaf net, so that the shift path
+between them has no skew to hold against, and the number of chains and their
+domains stay as in 1.0. In 1.1 chains 0 to 7 are 1,095, 1,099, 1,096, 1,099, 1,096, 381, 96
+and 123 flops long (run release-1.1): the four new flops of ``regs_dsp`` went
+into chain 1 and the four of ``output_stage`` into chain 3.
+
+Spare cells (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 places spare cells for later metal-only ECOs, about 1% of the
+standard-cell area, in small groups in every band of the strip. The mix
+follows what this ECO needed and what a metal-only fix commonly needs:
+
+* NAND2, NOR2 and XOR2 gates
+* AOI and OAI gates
+* inverters and buffers
+* plain flip-flops without scan
+
+Every spare input is tied, and a spare flop has its clock and data tied low.
+The spares are marked dont_touch so that no later optimization removes or
+resizes them. A later metal-only ECO takes its new logic from these cells
+alone.
+
+The spare flops are outside the scan chains. They hold no state that a test
+needs, and a flop with a tied clock cannot shift. The scan view and the
+floorplan check therefore count the spare flops apart from the scan flops, and
+every scan flop must still be on a chain.
+
 Testbench
 ~~~~~~~~~
 
-The testbench plays the twelve cases of the reference model, one run each,
+The 1.0 testbench plays the twelve cases of the reference model, one run each,
 and compares every DAC sample and every register read with the model. A case
 masks a register field only where this document leaves its value to timing:
 the framer counts and b_last after a reset in mid-traffic (until the next
@@ -569,6 +658,27 @@ rst_half_n alone keeps b_last, which still makes     ``reset_half``
 a later arm late
 rst_dsp_n alone clears the overflow count and flag   ``overflow``
 ==================================================  ==========================
+
+In release 1.1 the bench plays fifteen cases in twelve runs, because the
+sign-off command takes at most twelve. The new cases ``polarity`` and
+``polarity_block`` run after ``skew``, and ``reset_polarity`` after
+``reset_dsp``, with every domain reset between two cases of a run. The bench
+finds its case folder through ``+cases=``. The new cases cover the following:
+
+* ``polarity`` reads ID, then inverts each tributary alone, all four and
+  none, with and without delays.
+* ``polarity_block`` lands six SKEW writes while a block is on the DAC port.
+  The block being read keeps its setting, and the next one takes the new one.
+* ``reset_polarity`` asserts rst_dsp_n during an inverted block, which clears
+  the invert bits. A write in the first clk_apb cycle after the reset ends
+  gets PSLVERR and has no effect, and the same write once served inverts the
+  blocks that follow.
+
+The 1.0 cases, regenerated by the 1.1 model, change only where they read ID
+or set an invert bit. In ``apb`` three ID reads expect 0x5458020C and the
+SKEW read after a write of all ones expects 0xFFFF. In ``reset_all`` one ID
+read changes. In ``skew`` the SKEW read-back expects 0xFFFF, and the two
+blocks sent with 0xFFFF come out with all four tributaries inverted.
 
 The framer driver acts three eighths of a clk_half period after each clk_half
 edge and never at a falling clk_dsp edge. When the driver woke at that
@@ -662,6 +772,12 @@ not measure: a scan shift through every chain of the scan netlist, a
 four-state simulation of the reset, the skew and insertion delay of clk_dsp
 and clk_half together, the utilization, the share of hold cells by clock pair,
 the share of SLVT cells and the use of M1 by signal wires.
+
+Release 1.1 is signed off on a configuration of its own (``txdsp-polarity``)
+with the same limits. Besides the checks above, it holds the 1.1 layout to the
+1.0 database: the ports, pins and pin order, the outline, the place of every
+1.0 cell and the clock tree must stay as they were, apart from the new sinks
+and the listed exceptions.
 
 Unit interfaces
 ---------------

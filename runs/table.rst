@@ -154,3 +154,25 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,013
      - 51,205
      - :doc:`release-1.0`
+   * - polarity-1
+     - 12
+     - ECO of release 1.1 on the 1.0 database, sign-off of txdsp-polarity: FAIL (open nets, slew), fixed in four rounds
+     - +34.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,095
+     - 51,950
+     - :doc:`polarity-1`
+   * - release-1.1
+     - 12
+     - make signoff and make eco-signoff from one clone at the release bars: PASS for txdsp and txdsp-polarity
+     - +34.7
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,095
+     - 51,950
+     - :doc:`release-1.1`
