@@ -5,10 +5,12 @@ This document gives what is seen at the ports and registers of ``txdsp``. The
 formats of header words, feedback messages and pilot RAM words, and the
 arithmetic behind the DAC codes, are in :doc:`specification`.
 
-It covers releases 1.0 and 1.1. Release 1.1 adds a polarity inversion of each
-DAC tributary, and it differs from 1.0 only in the SKEW and ID registers and in
-the codes of an inverted tributary. Those places are marked 1.1 below, and
-everything else holds for both releases. The ports are the same in both.
+It covers releases 1.0, 1.1 and 1.2. Release 1.1 adds a polarity inversion of
+each DAC tributary, and it differs from 1.0 only in the SKEW and ID registers
+and in the codes of an inverted tributary. Release 1.2 adds a swap-done flag to
+SWAP_STATUS, and it differs from 1.1 only in the SWAP_STATUS and ID registers.
+Those places are marked 1.1 or 1.2 below, and everything else holds for every
+release. The ports are the same in all three.
 
 Ports
 -----
@@ -121,7 +123,8 @@ read as 0.
 offset  name             domain    access  fields
 ======  ===============  ========  ======  ==========================================
 0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] release (0x01
-                                           in 1.0, 0x02 in 1.1), [7:0] W
+                                           in 1.0, 0x02 in 1.1, 0x03 in 1.2),
+                                           [7:0] W
 0x004   RESET_STATUS     clk_apb   RO      [0] clk_half registers in reset (rst_half_n
                                            or rst_dsp_n), [1] clk_dsp registers in
                                            reset (rst_dsp_n), [2] clk_rx registers in
@@ -140,7 +143,9 @@ offset  name             domain    access  fields
                                            [2] bank 0 loaded, [3] bank 1 loaded,
                                            [4] swap armed, [5] last arm refused as late,
                                            [6] last arm refused as unloaded,
-                                           [31:16] block number of the last swap
+                                           in 1.2 [7] swap done (cleared by any
+                                           write), [31:16] block number of the last
+                                           swap
 0x20C   LAST_BLOCK       clk_dsp   RO      [15:0] b_last, [16] a block has been seen
 0x210   DROP_ACTIVE      clk_dsp   RO/WC   [15:0] messages dropped for their bank
 0x214   DROP_SEQUENCE    clk_dsp   RO/WC   [15:0] messages dropped out of sequence
@@ -161,6 +166,22 @@ rst_dsp_n clears them with the delays. Software that wrote ones to those bits
 under 1.0 will invert the matching tributaries under 1.1. For example, 0xFFFF
 sets every delay to 7 in 1.0 but also inverts all four tributaries in 1.1, so
 such software must write 0x7777 instead.
+
+In 1.2, SWAP_STATUS [7] is set in the clk_dsp cycle in which an armed swap
+takes effect, which is also the cycle that records the block number in
+[31:16]. It stays set through later blocks until software writes SWAP_STATUS.
+Any write clears it, whatever the data, and leaves the other bits of the
+register as they are, since they stay read-only. rst_dsp_n clears it, and
+rst_half_n, rst_rx_n and rst_apb_n alone leave it. A cancel, a refused arm and
+an arm whose block has not yet reached the equalizer do not set it. Software
+that arms a swap clears the flag first, then reads SWAP_STATUS until bit 7 is
+set, which tells it that this swap took place even when the 16-bit block
+number has wrapped or an earlier arm at the same number was cancelled. In 1.0
+and 1.1 bit 7 reads as 0 and a write to SWAP_STATUS is ignored.
+
+With the flag unread and SWAP_STATUS never written, each port of 1.2 carries
+the same value as in 1.1 in every cycle, apart from ``apb_prdata`` on a read
+of ID or on a read of SWAP_STATUS after a swap.
 
 Where requests meet
 -------------------
@@ -206,6 +227,17 @@ Register handshakes and resets
   can still take effect after the reset. The next transfer to that domain waits
   for that handshake to finish. A transfer whose setup cycle falls in the last
   two cycles of rst_apb_n's release completes one cycle late.
+
+Swap against a write to SWAP_STATUS (release 1.2)
+  A swap sets bit 7 and a write to SWAP_STATUS clears it. When both take
+  effect in the same clk_dsp cycle, the flag is left set, so that no swap is
+  lost. This is the rule of a count that is cleared in the cycle in which it
+  would increment. A write that takes effect one cycle after the swap clears
+  the flag, and the block number in [31:16] still shows the swap. The clear
+  acts in the clk_dsp cycle in which the register block takes the write,
+  whereas an ARM write reaches the bank state one cycle after it is taken. So
+  a SWAP_STATUS write meets a swap when it is taken one cycle later than the
+  first ARM write that is checked after that swap.
 
 SKEW writes and block reads
   The output stage takes the four delays, and in 1.1 the four invert bits,

@@ -14,9 +14,11 @@ Release 1.1 adds one function to release 1.0, a polarity inversion of each DAC
 tributary that software sets in the SKEW register (see `Polarity (release
 1.1)`_). It is made as a functional ECO on the 1.0 layout, and the same ECO
 places spare cells for later metal-only changes (see `Spare cells (release
-1.1)`_).
-Everything else in this document holds for both releases, and what holds for
-1.1 alone is marked.
+1.1)`_). Release 1.2 adds one function to release 1.1, a sticky swap-done flag
+in SWAP_STATUS (see `Swap done (release 1.2)`_), made as a metal-only ECO on
+the 1.1 layout from those spare cells.
+Everything else in this document holds for every release, and what holds for
+1.1 or 1.2 alone is marked.
 
 This document is the plan of record. The ports and registers are in
 :doc:`interface`, and the review findings and their tests are in
@@ -364,7 +366,8 @@ a block's first bin is checked after that block's swap decision and its
 update of b_last. An arm that arrives in the cycle in which the message with
 q = 511 is judged is refused as unloaded, since the loaded flag is set from
 the next cycle, after the last entry write. A count that is cleared in the
-cycle in which it would increment becomes 1.
+cycle in which it would increment becomes 1. In 1.2, a swap and a write to
+SWAP_STATUS in the same cycle leave the swap-done flag set.
 
 At the first bin of each block, with block number b, the equalizer checks an
 armed swap. If (b - a) mod 65536 is less than 64, bank t becomes active from
@@ -384,6 +387,37 @@ can never reach a bank that is about to go live (finding R7).
 After a lone rst_dsp_n, the reset engine has no active bank and both banks
 take messages. It passes samples through until software arms it with the bank
 that the others will also activate, and it rejoins at that swap.
+
+Swap done (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software learns that a swap took place by comparing SWAP_STATUS [31:16] with
+the number that it armed. That comparison cannot tell two swaps at the same
+block number apart once the 16-bit number has wrapped, and it cannot tell a
+swap from a cancelled arm followed by an arm at the same number. Release 1.2
+therefore adds a sticky flag, SWAP_STATUS [7].
+
+The flag is set in the clk_dsp cycle in which an armed swap takes effect, the
+first bin of the block at which bank t becomes active. This is the same event
+that records b as the last swap block, so the flag and [31:16] always change
+together. Later blocks leave the flag set. A cancel, a refused arm and an arm
+whose block has not yet reached the equalizer do not set it.
+
+Any write to SWAP_STATUS clears the flag, whatever its data, as any write
+clears the RO/WC registers. The other bits of SWAP_STATUS stay read-only, and
+the write leaves them unchanged. rst_dsp_n clears the flag with the rest of
+the bank state, and rst_half_n, rst_rx_n and rst_apb_n leave it. When a swap
+and a clearing write take effect in the same cycle, the flag is left set, so
+that no swap is lost. For example, software clears the flag, arms every engine
+with bank 1 at block 0x1200, and reads SWAP_STATUS in each engine until bit 7
+is set. A write that was still on its way when the swap came either clears
+the flag before the swap or meets it, and in both cases the flag reads 1.
+
+The flag is one flip-flop in the register block on the ungated clk_dsp, since
+the configuration clock gate opens only for register writes. ID [15:8] reads
+0x03 in 1.2. With the flag unread and SWAP_STATUS never written, every port
+of 1.2 carries the same value as in 1.1 in every cycle, apart from reads of ID
+and reads of SWAP_STATUS after a swap.
 
 Feedback FIFO resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -612,6 +646,10 @@ domains stay as in 1.0. In 1.1 chains 0 to 7 are 1,095, 1,099, 1,096, 1,099, 1,0
 and 123 flops long (run release-1.1): the four new flops of ``regs_dsp`` went
 into chain 1 and the four of ``output_stage`` into chain 3.
 
+Release 1.2 adds one functional flop, the swap-done flag. It is made from a
+used spare flop, a plain flop without scan, so it is outside every chain and
+the chains stay as in 1.1.
+
 Spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -679,6 +717,41 @@ or set an invert bit. In ``apb`` three ID reads expect 0x5458020C and the
 SKEW read after a write of all ones expects 0xFFFF. In ``reset_all`` one ID
 read changes. In ``skew`` the SKEW read-back expects 0xFFFF, and the two
 blocks sent with 0xFFFF come out with all four tributaries inverted.
+
+In release 1.2 the bench plays eighteen cases in the same twelve runs. The new
+case ``swap_done`` runs after ``swaps``, ``swap_meet`` after ``feedback`` and
+``reset_swap_done`` after ``reset_polarity``. They cover the following:
+
+* ``swap_done`` reads ID, then shows the flag clear after an arm whose block
+  has not yet come, after a cancel followed by the block that the arm was for,
+  and after an arm refused as late and one refused as unloaded. A swap sets
+  the flag and the blocks after it keep it set. Writes of 0 and of all ones
+  clear it and leave the other fields, and a second swap sets it again, which
+  a later refusal and a cancel leave set.
+* ``swap_meet`` loads two identity banks, and the bench then times a write
+  against a swap in its own sequence. Each trial arms a swap at a block and
+  lets the setup edge of a write fall a chosen number of clk_dsp cycles after
+  that block's last word. A search with ARM writes of the same bank at a later
+  block finds the first distance at which the ARM is refused because the swap
+  came first, and a second search finds the first distance at which a
+  SWAP_STATUS write clears the flag. The bench prints both and fails unless
+  the write clears the flag only from two cycles after the first refused ARM,
+  because an ARM reaches the bank state one cycle after it is taken and the
+  write taken one cycle after that ARM meets the swap.
+* ``reset_swap_done`` asserts rst_dsp_n while blocks stream after a swap. A
+  read of SWAP_STATUS in the first clk_apb cycle after the reset ends gets
+  PSLVERR, and the next read shows the flag clear. After a second swap,
+  rst_half_n in traffic, then rst_rx_n and rst_apb_n, each alone, leave it
+  set, and a write clears it.
+
+The 1.1 cases, regenerated by the 1.2 model, change only where they read ID
+or read SWAP_STATUS after a swap. Every ID read expects 0x5458030C, in
+``apb``, ``polarity`` and ``reset_all``. SWAP_STATUS reads after a swap
+expect bit 7 set in ``apb``, ``feedback``, ``overflow``, ``polarity``,
+``reset_all``, ``reset_dsp``, ``reset_half``, ``reset_rx``, ``swaps`` and
+``workload``. No framer, feedback or DAC file changes. The bench's own checks
+of ID expect release 0x03, and its read of SWAP_STATUS after rst_dsp_n now
+includes bit 7.
 
 The framer driver acts three eighths of a clk_half period after each clk_half
 edge and never at a falling clk_dsp edge. When the driver woke at that
