@@ -129,6 +129,57 @@ not read back. ``make views-check-faults`` damages one copy of each view (a
 setup arc 5 ps longer, a pin moved by 1 um, two flops of a chain swapped),
 and each read-back missed on its copy.
 
+The resets have no clock at the block's pins. Each is bounded from its pin by
+``set_max_delay -ignore_clock_latency``: one clk_half period (1,920 ps) for
+rst_dsp_n and rst_half_n, one clk_rx period (1,280 ps) for rst_rx_n and one
+clk_apb period (10 ns) for rst_apb_n in the functional mode, and 10 ns for
+each in the shift mode. The model writer times a reset like a clocked input,
+so its arcs were the arrival at the synchronizers less the clock tree's
+latency there. The bound gives no such credit, and a top that applied it to
+the earlier models saw up to 209 ps more slack than the block has
+(rst_half_n at SS, functional mode). The view step now gives every arc of a
+reset the worst arrival plus check under the bound, with the block's
+derates, over every endpoint inside the block. Paths from a reset to an
+output (shift mode, through the synchronizer bypass) stay the model's own
+delay arcs. The figure belongs to the pin, as the bound does, so each clock
+that the writer related to a reset carries the same value, and both edges
+have a table. The functional models of 1.0, renewed by ``make views`` from
+the unchanged release-1.0 database, carry the figures below. Those of 1.1
+are up to 12.5 ps smaller on rst_dsp_n and 3.6 ps on the others.
+
+==========  ========  ============  ============  ============
+reset       bound     SS rise/fall  TT rise/fall  FF rise/fall
+                      (ps)          (ps)          (ps)
+==========  ========  ============  ============  ============
+rst_dsp_n   1,920 ps  95.0 / 85.1   72.5 / 68.6   62.5 / 60.7
+rst_half_n  1,920 ps  58.2 / 53.4   42.1 / 39.7   33.9 / 32.8
+rst_rx_n    1,280 ps  91.3 / 85.8   74.2 / 71.9   66.0 / 64.9
+rst_apb_n   10 ns     93.9 / 84.1   70.7 / 66.4   59.0 / 57.2
+==========  ========  ============  ============  ============
+
+In the functional mode the worst path under the bound ends at the
+synchronizer bypass gate, whose reset input ``scan_mode`` = 0 blocks, a
+little behind the synchronizers' own recovery check. The block's sign-off
+times that path, so the models keep it. The view step lists the writer's
+value and the new one of every reset table in
+``txdsp_<mode>_<corner>_resets.tsv``.
+
+At the top, bound each reset in the same way over the whole path, from its
+source to the block's pin, and the model's arc adds the block's share. For
+a reset that leaves a top-level synchronizer ``u_reset/dsp_n_reg``::
+
+  set_max_delay -ignore_clock_latency 1920 -from [get_cells u_reset/dsp_n_reg] \
+    -to [get_pins u_txdsp/rst_dsp_n]
+  set_false_path -hold -to [get_pins u_txdsp/rst_dsp_n]
+
+A top that times the resets as clocked paths instead, with propagated clocks
+and no such bound, is pessimistic at these arcs by the block's latency at its
+synchronizers, never optimistic. The read-back judges the resets like the
+clocked inputs: slack under the bound with derates within 0.01 ps of flat
+timing, and a reset's arrival at an output within 1%.
+``make views-check-faults`` also gives the arcs of one reset 5 ps less, and
+the read-back must miss on that copy.
+
 The SRAMs are the kit's fakeram and fakeregfile macros. Their timing views
 are typical only and they have no layout, so every path that starts or ends
 at an SRAM pin, the block's power and its IR drop rest on estimates. Setup
@@ -236,8 +287,9 @@ ports         clock      outside share     outside time
 ============  =========  ================  ===============
 
 Each input expects a driver no weaker than BUFx4_ASAP7_75t_R, and each output
-drives up to 10 fF. Port hold is judged with the same budgets. Resets are
-timed by a maximum delay alone, with no port budget.
+drives up to 10 fF. Port hold is judged with the same budgets. Resets have
+no port budget. Each is timed by a maximum delay that ignores clock latency,
+given under Views.
 
 Timing
 ------

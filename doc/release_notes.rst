@@ -1,6 +1,29 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Renewed views
+~~~~~~~~~~~~~
+
+The reset arcs of the timing models took the clock tree's latency at the
+synchronizers off the reset's arrival, which the block's own reset bound
+(``set_max_delay -ignore_clock_latency``) does not allow. A top that applied
+that bound to the models saw up to 209 ps more slack than the block has
+(rst_half_n, functional mode at SS). The view script now gives every reset
+arc the block's worst arrival plus check under the bound, with derates and
+for both edges, and the read-back judges the resets like the clocked inputs
+(:doc:`integration`, Views). Only the reset arcs changed in the models
+renewed from the unchanged 1.0 and 1.1 databases:
+
+- 1.0: ``views/txdsp_func_SS.lib``, ``_TT`` and ``_FF``, and their ``_min``
+  twins.
+- 1.1: ``eco/polarity/views/txdsp_func_SS.lib``, ``_TT`` and ``_FF``, and
+  their ``_min`` twins.
+
+The LEF of both releases did not change.
+
 1.1
 ---
 

@@ -175,7 +175,8 @@ VIEW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v _chains.txt $(VIEW_MODES:%=_%.sdc)) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef \
     $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_min.lib \
-      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_derates.tsv $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_propagated.sdc))
+      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_derates.tsv $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_resets.tsv \
+      $(VIEWS_DIR)/$(TOP)_$(mode)_$(corner)_propagated.sdc))
 
 .PHONY: views views-update views-check views-check-faults views-check-abstract views-check-netlist
 
@@ -210,10 +211,11 @@ $(addprefix $(VIEWS_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc)): $(VIEWS_DIR)/$(TOP)_%.s
 # One session for each step of a corner. A session with two corners gave the
 # fast model the slow clock-to-output, and constraints once read can't be
 # taken back for the next mode. Each model step also lists the derate that
-# it added to every input check.
+# it added to every input check and the bound that it gave every reset arc.
 $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/$(TOP)_func_%.lib $(VIEWS_DIR)/$(TOP)_shift_%.lib \
 $(VIEWS_DIR)/$(TOP)_func_%_min.lib $(VIEWS_DIR)/$(TOP)_shift_%_min.lib \
 $(VIEWS_DIR)/$(TOP)_func_%_derates.tsv $(VIEWS_DIR)/$(TOP)_shift_%_derates.tsv \
+$(VIEWS_DIR)/$(TOP)_func_%_resets.tsv $(VIEWS_DIR)/$(TOP)_shift_%_resets.tsv \
 $(VIEWS_DIR)/$(TOP)_func_%_propagated.sdc $(VIEWS_DIR)/$(TOP)_shift_%_propagated.sdc: \
     $(VIEWS_DIR)/timing.sha256 | $(FLOW_LIBS) $(VIEW_LIBS)
 	$(call run_step,views_$*_parasitics,VIEW_STEP=parasitics VIEW_CORNER=$* $(OPENROAD) flow/views.tcl)
@@ -276,7 +278,8 @@ views-check-model_%: $(VIEWS_CHECK_DIR)/flat_%_nominal.tsv $(VIEWS_CHECK_DIR)/mo
 # Each read-back on a damaged copy of its view, where it must miss: a setup
 # arc 5 ps longer, the setup arcs of the model or the hold arcs of its early
 # twin without their derates, clock-to-output derated in the model as well
-# as by the reader, a pin moved by 1 um and two flops of a chain swapped
+# as by the reader, the arcs of one reset 5 ps shorter, a pin moved by 1 um
+# and two flops of a chain swapped
 VIEWS_FAULT_DIR := $(VIEWS_CHECK_DIR)/faults
 
 define expect_view_miss
@@ -301,7 +304,7 @@ define expect_model_miss
 endef
 
 views-check-faults: $(VIEWS_CHECK_DIR)/flat_func_SS_nominal.tsv $(FAULT_MODEL) $(FAULT_MODEL_MIN) $(VIEWS_DIR)/$(TOP)_func_SS_derates.tsv \
-    $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
+    $(VIEWS_DIR)/$(TOP)_func_SS_resets.tsv $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt | $(FLOW_LIBS)
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	python3 scripts/damage_view.py model $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib
 	$(call expect_model_miss,model,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS.lib,$(FAULT_MODEL_MIN),max .*: slack .* \(derated\)$$)
@@ -313,6 +316,8 @@ views-check-faults: $(VIEWS_CHECK_DIR)/flat_func_SS_nominal.tsv $(FAULT_MODEL) $
 	$(call expect_model_miss,nominal_hold,$(FAULT_MODEL),$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_nominal_hold_min.lib,min .*: slack .* \(derated\)$$)
 	python3 scripts/damage_view.py derated-output $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS_derated_output.lib
 	$(call expect_model_miss,derated_output,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_derated_output.lib,$(FAULT_MODEL_MIN),max .*: arrival .* \(nominal\)$$)
+	python3 scripts/damage_view.py reset $(FAULT_MODEL) $(VIEWS_FAULT_DIR)/$(TOP)_func_SS_reset.lib $(VIEWS_DIR)/$(TOP)_func_SS_resets.tsv
+	$(call expect_model_miss,reset,$(VIEWS_FAULT_DIR)/$(TOP)_func_SS_reset.lib,$(FAULT_MODEL_MIN),max -->-: slack .* \(derated\)$$)
 	python3 scripts/damage_view.py abstract $(VIEWS_DIR)/$(TOP).lef $(VIEWS_FAULT_DIR)/$(TOP).lef
 	$(call expect_view_miss,$(OPENROAD_PYTHON) scripts/check_abstract.py $(VIEWS_FAULT_DIR)/$(TOP).lef $(FLOW_DIR)/final.odb,abstract)
 	python3 scripts/damage_view.py chains $(VIEWS_DIR)/$(TOP)_chains.txt $(VIEWS_FAULT_DIR)/$(TOP)_chains.txt

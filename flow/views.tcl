@@ -189,9 +189,28 @@ if {[llength $checks] == 0} {
   error "input checks: none in the model"
 }
 
-# Each input is timed from the clock port of each clock that its checks
-# name, the resets too. unset_input_delay without -clock leaves clocked
-# delays in place, so each clock is named.
+# Resets apart
+# An input with no input delay in the constraints is a reset, bounded by
+# its own maximum delay. Its checks are replaced further down, not derated.
+proc is_unclocked {port} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1]
+  return [expr {[llength $paths] > 0 && [get_property [lindex $paths 0] startpoint_clock] in {"" NULL}}]
+}
+set reset_ports [lmap port [lsort -unique [lmap check $checks {lindex $check 0}]] {
+  if {![is_unclocked $port]} continue
+  set port
+}]
+set reset_checks [lmap check $checks {if {[lindex $check 0] ni $reset_ports} continue; set check}]
+set checks [lmap check $checks {if {[lindex $check 0] in $reset_ports} continue; set check}]
+foreach check $reset_checks {
+  if {[lindex $check 2] ne "setup_rising"} {
+    error "reset checks: [join $check " "] is no release check"
+  }
+}
+
+# Each clocked input is timed from the clock port of each clock that its
+# checks name. unset_input_delay without -clock leaves clocked delays in
+# place, so each clock is named.
 proc clear_input_delays {port} {
   foreach clock [all_clocks] {
     unset_input_delay -clock $clock [get_ports $port]
@@ -227,6 +246,47 @@ proc check_slack {port clock type rise_fall} {
 }
 
 set derated_slacks [lmap check $checks {check_slack {*}$check}]
+
+# Reset arcs
+# The writer times a reset like a clocked input, so its arc is the arrival
+# at the synchronizers less the clock tree's latency there. The constraints
+# bound the resets with set_max_delay -ignore_clock_latency, which gives no
+# such credit, so a top that applies the same bound to the writer's arcs is
+# optimistic by that latency. Each arc of a reset gets instead the worst
+# arrival plus check of that edge under the bound, with the derates, over
+# every endpoint but the outputs, which the model reaches through its delay
+# arcs. The arc is per port, as the bound is, and goes to every clock that
+# the writer named. A bound of zero makes each slack the negative of that
+# figure. Each endpoint gives one path, so the worst endpoint inside the
+# block is among the first paths that outnumber the outputs.
+set endpoint_count [expr {[llength [all_outputs]] + 1}]
+proc reset_arrival {port rise_fall} {
+  global endpoint_count
+  set worst ""
+  foreach path [find_timing_paths -${rise_fall}_from [get_ports $port] -path_delay max \
+                  -group_path_count $endpoint_count -endpoint_path_count 1] {
+    if {[llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]] > 0} {
+      continue
+    }
+    set arrival [expr {-[get_property $path slack]}]
+    if {$worst eq "" || $arrival > $worst} {
+      set worst $arrival
+    }
+  }
+  return $worst
+}
+set reset_arrivals [dict create]
+if {[llength $reset_ports] > 0} {
+  set_max_delay -ignore_clock_latency 0 -from [get_ports $reset_ports]
+}
+foreach port $reset_ports {
+  foreach rise_fall {rise fall} {
+    dict set reset_arrivals $port $rise_fall [reset_arrival $port $rise_fall]
+  }
+  if {[dict get $reset_arrivals $port rise] eq ""} {
+    error "reset checks: no path from $port (rise) to a check"
+  }
+}
 foreach side {early late} {
   set_timing_derate -$side 1.0 -cell_delay
   set_timing_derate -$side 1.0 -net_delay
@@ -264,6 +324,42 @@ if {[llength $rows] != [llength $checks] + 1} {
   error "input checks: [expr {[llength $rows] - 1}] of [llength $checks] derated"
 }
 write_text $views/${library}_derates.tsv "[join $rows "\n"]\n"
+
+# A reset arc that the writer gave without a fall table gets one when the
+# block has a path from the falling edge.
+set reset_rows [list [join {port clock data writer_ps bound_ps} "\t"]]
+set bounded 0
+proc bound_reset {pin direction clock type table line} {
+  global reset_arrivals reset_checks reset_rows bounded
+  if {$direction ne "input" || ![dict exists $reset_arrivals $pin] || $type ne "setup_rising"} {
+    return $line
+  }
+  set data [string range $table 0 3]
+  regexp {"([^"]+)"} $line -> writer
+  if {[string first "," $writer] >= 0} {
+    error "reset checks: $pin has a table, not a scalar, for $clock $data"
+  }
+  set bound [dict get $reset_arrivals $pin $data]
+  if {$bound eq ""} {
+    error "reset checks: no path from $pin ($data) for its $data table"
+  }
+  set bound [format %.5f $bound]
+  incr bounded
+  lappend reset_rows [join [list $pin $clock $data $writer $bound] "\t"]
+  set line [string map [list $writer $bound] $line]
+  set fall [dict get $reset_arrivals $pin fall]
+  if {$data eq "rise" && $fall ne "" && [list $pin $clock setup_rising fall] ni $reset_checks} {
+    set fall [format %.5f $fall]
+    lappend reset_rows [join [list $pin $clock fall none $fall] "\t"]
+    append line "\n        \}\n        fall_constraint(scalar) \{\n          values(\"$fall\");"
+  }
+  return $line
+}
+set model [map_timing_values $model bound_reset]
+if {$bounded != [llength $reset_checks]} {
+  error "reset checks: $bounded of [llength $reset_checks] tables bounded"
+}
+write_text $views/${library}_resets.tsv "[join $reset_rows "\n"]\n"
 write_text $views/$library.lib $model
 file delete $views/$library.lib.raw
 

@@ -17,6 +17,9 @@ prefix_flat, prefix_model, name = sys.argv[1:4]
 # of the delay, the bar that the sign-off command sets for Liberty figures
 # between two builds; at SS that is about 3.5 ps. The longest
 # clock-to-output comes from the model, the shortest from its early twin.
+# A reset is judged like a clocked input: its slack under its own bound,
+# which ignores the clock latency, with derates at its checks inside the
+# block, and its arrival at the outputs that it reaches like clock-to-output.
 CHECK_TOLERANCE_PS = 0.01
 DELAY_TOLERANCE = 0.01
 
@@ -48,9 +51,11 @@ for timing in ("derated", "nominal"):
     for key in sorted(model[timing].keys() - flat[timing].keys()):
         miss("paths", f"{label(key)}: path through the model, none in flat timing ({timing})")
 
-judged = {"setup and hold with derates": [], "clock-to-output": [], "shortest clock-to-output": [],
-          "clock-to-output with derates": [], "shortest clock-to-output with derates": []}
-reported = {"unclocked inputs with derates": [], "setup derate in the model": [], "hold derate in the model": []}
+judged = {"setup and hold with derates": [], "reset bounds with derates": [],
+          "clock-to-output": [], "shortest clock-to-output": [], "reset to output": [],
+          "clock-to-output with derates": [], "shortest clock-to-output with derates": [],
+          "reset to output with derates": []}
+reported = {"setup derate in the model": [], "hold derate in the model": [], "reset derate in the model": []}
 
 
 def compare_slack(group, timing, key):
@@ -70,24 +75,32 @@ def compare_arrival(group, timing, key):
                       f"{flat_arrival:.3f} ps flat ({timing})")
 
 
-# Judged: setup and hold at clocked inputs with derates, and the longest and
-# shortest clock-to-output without and with them
+# Judged: setup and hold at clocked inputs and the resets' bounds with
+# derates, and the longest and shortest clock-to-output and reset to output
+# without and with them
 for key in sorted(flat["derated"].keys() & model["derated"].keys()):
     port, side, start, end = key
-    if flat["derated"][key]["direction"] == "input" and start == "-":
-        difference = float(model["derated"][key]["slack_ps"]) - float(flat["derated"][key]["slack_ps"])
-        reported["unclocked inputs with derates"].append((difference, key))
-    elif flat["derated"][key]["direction"] == "input":
+    direction = flat["derated"][key]["direction"]
+    if direction == "input" and start == "-" and end == "-":
+        compare_slack("reset bounds with derates", "derated", key)
+    elif direction == "input" and start == "-":
+        compare_arrival("reset to output with derates", "derated", key)
+    elif direction == "input":
         compare_slack("setup and hold with derates", "derated", key)
     else:
         compare_arrival("clock-to-output with derates" if side == "max" else "shortest clock-to-output with derates",
                         "derated", key)
 for key in sorted(flat["nominal"].keys() & model["nominal"].keys()):
     port, side, start, end = key
-    if flat["nominal"][key]["direction"] == "input" and start != "-":
-        difference = float(flat["nominal"][key]["slack_ps"]) - float(model["nominal"][key]["slack_ps"])
+    direction = flat["nominal"][key]["direction"]
+    difference = float(flat["nominal"][key]["slack_ps"]) - float(model["nominal"][key]["slack_ps"])
+    if direction == "input" and start == "-" and end == "-":
+        reported["reset derate in the model"].append((difference, key))
+    elif direction == "input" and start == "-":
+        compare_arrival("reset to output", "nominal", key)
+    elif direction == "input":
         reported["setup derate in the model" if side == "max" else "hold derate in the model"].append((difference, key))
-    elif flat["nominal"][key]["direction"] == "output":
+    else:
         compare_arrival("clock-to-output" if side == "max" else "shortest clock-to-output", "nominal", key)
 
 
@@ -101,12 +114,10 @@ def largest(entries, what="slack difference"):
 for group, entries in judged.items():
     print(f"{name}: {group}: {largest(entries)}")
 
-# Reported only: the resets, whose bounds ignore the clock latency that the
-# model's arcs hold, and what the derates add to the model's input checks
-# (flat slack without derates less the model's)
+# Reported only: what the derates add to the model's input checks (flat
+# slack without derates less the model's)
 for group, entries in reported.items():
-    what = "slack difference" if group.startswith("unclocked") else "derate"
-    print(f"{name}: not judged, {group}: {largest(entries, what)}")
+    print(f"{name}: not judged, {group}: {largest(entries, 'derate')}")
 
 for lines in misses.values():
     for line in lines[:10]:
@@ -114,7 +125,8 @@ for lines in misses.values():
 if misses:
     print(f"MISS {name}: {sum(len(lines) for lines in misses.values())} port paths differ or are missing")
     sys.exit(1)
-print(f"PASS {name}: {len(judged['setup and hold with derates'])} setup and hold paths with derates within "
-      f"{CHECK_TOLERANCE_PS} ps, {len(judged['clock-to-output'])} longest and "
-      f"{len(judged['shortest clock-to-output'])} shortest clock-to-output paths within {DELAY_TOLERANCE:.0%}, "
+print(f"PASS {name}: {len(judged['setup and hold with derates'])} setup and hold paths and "
+      f"{len(judged['reset bounds with derates'])} reset bounds with derates within {CHECK_TOLERANCE_PS} ps, "
+      f"{len(judged['clock-to-output'])} longest and {len(judged['shortest clock-to-output'])} shortest "
+      f"clock-to-output and {len(judged['reset to output'])} reset to output paths within {DELAY_TOLERANCE:.0%}, "
       f"without and with derates")

@@ -93,6 +93,27 @@ elif kind == "derated-output":
     if not scaled:
         sys.exit("damage_view: no clock-to-output arc found")
     print(f"damage_view: {len(scaled)} clock-to-output tables 5% longer")
+elif kind == "reset":
+    # Every arc of the first reset in the table that the view step wrote
+    # gets 5 ps less, in each clock and edge, so that its bound is eased.
+    with open(sys.argv[4]) as table:
+        rows = list(csv.DictReader(table, delimiter="\t"))
+    if not rows:
+        sys.exit("damage_view: no reset arc in the table")
+    reset = rows[0]["port"]
+    eased = []
+
+    def ease(pin, direction, related, arc_type, table, values):
+        if pin != reset or direction != "input" or arc_type != "setup_rising":
+            return values
+        eased.append((related, table))
+        return f"{float(values) - 5:.5f}"
+
+    damaged = map_values(text, ease)
+    if len(eased) != sum(row["port"] == reset for row in rows):
+        sys.exit(f"damage_view: {len(eased)} tables of {reset} eased, the table lists "
+                 f"{sum(row['port'] == reset for row in rows)}")
+    print(f"damage_view: {len(eased)} tables of {reset} 5 ps shorter")
 else:
     sys.exit(f"damage_view: no damage for {kind}")
 

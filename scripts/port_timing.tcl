@@ -100,12 +100,16 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # Worst path of each group from every input and to every output. A path
-# from an unclocked input (a reset) ends at a bound that ignores the clock,
-# so it is listed by its port alone.
+# from an unclocked input (a reset) ends at a bound that ignores the clock.
+# Inside the block it is listed by its port alone, and to an output by the
+# output's clock, since the model reaches the outputs through delay arcs.
+# Each endpoint gives one path, so the worst endpoint inside the block is
+# among the first paths that outnumber the outputs.
 proc write_port_timing {file} {
   set channel [open $file w]
   puts $channel [join {port direction side from_clock to_clock slack_ps arrival_ps} "\t"]
   set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+  set endpoint_count [expr {[llength [all_outputs]] + 1}]
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in $clock_ports} {
@@ -115,11 +119,17 @@ proc write_port_timing {file} {
     set option [expr {$direction eq "input" ? "-from" : "-to"}]
     foreach side {max min} {
       set worst {}
-      foreach path [find_timing_paths $option $port -path_delay $side -group_path_count 1] {
+      set paths [find_timing_paths $option $port -path_delay $side -group_path_count 1]
+      if {$direction eq "input" && [llength $paths] > 0
+          && [get_property [lindex $paths 0] startpoint_clock] in {"" NULL}} {
+        set paths [find_timing_paths -from $port -path_delay $side -group_path_count $endpoint_count -endpoint_path_count 1]
+      }
+      foreach path $paths {
         lassign [lmap clock [list [get_property $path startpoint_clock] [get_property $path endpoint_clock]] {
           expr {$clock in {"" NULL} ? "-" : [get_name $clock]}
         }] from to
-        set key [list $from [expr {$from eq "-" ? "-" : $to}]]
+        set output [llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]
+        set key [list $from [expr {$from eq "-" && !$output ? "-" : $to}]]
         set slack [get_property $path slack]
         set arrival [get_property [lindex [get_property $path points] end] arrival]
         if {![dict exists $worst $key] || $slack < [lindex [dict get $worst $key] 0]} {
