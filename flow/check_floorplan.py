@@ -320,20 +320,66 @@ def spare_fault(inst):
     return None
 
 
+def drives_load(iterm):
+    net = iterm.getNet()
+    return net is not None and bool(net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()))
+
+
+def use_fault(inst):
+    """Why a spare listed as used is not in use (an input tied or open, no output load), or None."""
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and (iterm.getNet() is None or tied(iterm.getNet())):
+            return f"its {iterm.getMTerm().getName()} pin is {'tied' if iterm.getNet() else 'on no net'}"
+    if not any(drives_load(iterm) for iterm in inst.getITerms() if iterm.isOutputSignal()):
+        return "its output drives nothing"
+    return None
+
+
+# Used spares of a metal-only ECO, one per line with its reason. A used
+# spare flop is a functional flop outside the chains, accepted only when it
+# is listed and wired into logic.
+used_spares = {}
+used_list = os.environ.get("USED_SPARES", "")
+if used_list and not os.path.isfile(used_list):
+    miss(f"the list of used spares {used_list} does not exist")
+elif used_list:
+    with open(used_list) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or not re.search(r"[A-Za-z]{2,}", words[1]) \
+                    or words[0] in used_spares:
+                miss(f"line {number} of {used_list} is not a new spare's name followed by its reason")
+                continue
+            used_spares[words[0]] = words[1].strip()
+for name in used_spares:
+    inst = block.findInst(name)
+    fault = "the block has no such cell" if inst is None else use_fault(inst)
+    if fault is not None:
+        miss(f"{name} is listed as a used spare, but {fault}")
+
 spare_flops = 0
+used_flops = []
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("DFF"):
         continue
     fault = spare_fault(inst)
     if fault is None:
         spare_flops += 1
+    elif inst.getName() in used_spares:
+        used_flops.append(inst.getName())
     elif inst.getName().startswith("spare_"):
         miss(f"{inst.getName()} is named as a spare, but {fault}")
     elif inst.findITerm("RESETN") is None:
         miss(f"{inst.getName()} is a non-scan flop on no chain, and no spare since {fault}")
-if spare_flops:
+if spare_flops or used_flops:
     on_chains = f"{len(chained)} scan flops on {len(CHAINS)} chains, " if stitched else ""
-    print(f"{on_chains}{spare_flops} spare flops outside the chains")
+    used_text = f", {len(used_flops)} used spare flops outside the chains" if used_flops else ""
+    print(f"{on_chains}{spare_flops} spare flops outside the chains{used_text}")
+for name in sorted(used_flops):
+    print(f"used spare {name}: functional flop on {clock_of(block.findInst(name).findITerm('CLK').getNet())}, "
+          f"{used_spares[name]}")
 
 print(f"{len(misses)} misses")
 sys.exit(1 if misses else 0)

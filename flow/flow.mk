@@ -188,7 +188,7 @@ $(VIEWS_DIR)/abstract.sha256: $(FLOW_DIR)/final.odb FORCE
 	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl)
 
 $(VIEWS_DIR)/scan.sha256: $(FLOW_DIR)/final.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views_scan.py)
+	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views_scan.py $(USED_SPARES))
 
 $(VIEWS_DIR)/timing.sha256: $(FLOW_DIR)/final.odb FORCE
 	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc)

@@ -1,4 +1,5 @@
 # Scan netlist and chain description of the routed block
+import os
 import re
 import sys
 
@@ -79,16 +80,65 @@ def spare_fault(inst):
     return None
 
 
-# Flops outside the chains: spares, and the reset synchronizers, whose
-# asynchronous reset keeps them off the chains. Any other non-scan flop, or a
-# flop named as a spare that is not one, would hold state that no chain sees.
+def drives_load(iterm):
+    net = iterm.getNet()
+    return net is not None and bool(net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()))
+
+
+def use_fault(inst):
+    """Why a spare listed as used is not in use (an input tied or open, no output load), or None."""
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and (iterm.getNet() is None or tied(iterm.getNet())):
+            return f"its {iterm.getMTerm().getName()} pin is {'tied' if iterm.getNet() else 'on no net'}"
+    if not any(drives_load(iterm) for iterm in inst.getITerms() if iterm.isOutputSignal()):
+        return "its output drives nothing"
+    return None
+
+
+def read_used_spares(path):
+    """Instance names and reasons of the list of used spares, none without a list."""
+    used = {}
+    if not path:
+        return used
+    if not os.path.isfile(path):
+        sys.exit(f"views_scan: the list of used spares {path} does not exist")
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or not re.search(r"[A-Za-z]{2,}", words[1]) \
+                    or words[0] in used:
+                sys.exit(f"views_scan: line {number} of {path} is not a new spare's name followed by its reason")
+            used[words[0]] = words[1].strip()
+    return used
+
+
+# Used spares of a metal-only ECO: each must exist and be wired into logic.
+used_spares = read_used_spares(os.environ.get("USED_SPARES", ""))
+for name in used_spares:
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"views_scan: {name} is listed as a used spare, but the block has no such cell")
+    fault = use_fault(inst)
+    if fault is not None:
+        sys.exit(f"views_scan: {name} is listed as a used spare, but {fault}")
+
+# Flops outside the chains: spares, used spare flops, which are functional
+# flops with no scan access, and the reset synchronizers, whose asynchronous
+# reset keeps them off the chains. Any other non-scan flop, or a flop named
+# as a spare that is neither one nor listed as used, would hold state that no
+# chain sees.
 spare_flops = []
+used_flops = []
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("DFF"):
         continue
     fault = spare_fault(inst)
     if fault is None:
         spare_flops.append(inst)
+    elif inst.getName() in used_spares:
+        used_flops.append(inst)
     elif inst.getName().startswith("spare_"):
         sys.exit(f"views_scan: {inst.getName()} is named as a spare, but {fault}")
     elif inst.findITerm("RESETN") is None:
@@ -135,8 +185,13 @@ for number in numbers:
 stitched = sum(len(flops) for _, _, flops, _ in chains)
 if stitched != len(scan_flops):
     sys.exit(f"views_scan: {stitched} flops in chains, {len(scan_flops)} scan flops in the block")
-if spare_flops:
-    print(f"{stitched} scan flops on {len(chains)} chains, {len(spare_flops)} spare flops outside the chains")
+used_text = f", {len(used_flops)} used spare flops outside the chains" if used_flops else ""
+if spare_flops or used_flops:
+    print(f"{stitched} scan flops on {len(chains)} chains, {len(spare_flops)} spare flops outside the chains{used_text}")
+for flop in sorted(used_flops, key=netlist_name):
+    clock, clock_inversions = clock_source(flop)
+    edge = "falling" if clock_inversions % 2 else "rising"
+    print(f"used spare {netlist_name(flop)}: functional flop on the {edge} edge of {clock}, {used_spares[flop.getName()]}")
 
 with open(description, "w") as output:
     output.write(f"# Scan chains of {top}. {GENERATOR}.\n")
@@ -146,6 +201,8 @@ with open(description, "w") as output:
     output.write("# netlist's escaped identifiers without the leading backslash.\n")
     if spare_flops:
         output.write("# Spare flops, with every input tied and outputs unused, are on no chain and listed last.\n")
+    if used_flops:
+        output.write("# Used spare flops are functional flops on no chain, listed after the spares with their reason.\n")
     for number, clock, flops, inversion in chains:
         output.write(f"\nchain {number}\nscan_in scan_in[{number}]\nscan_out scan_out[{number}]\n")
         output.write(f"clock {clock}\nlength {len(flops)}\nscan_out_inversion {inversion}\n")
@@ -156,6 +213,10 @@ with open(description, "w") as output:
         output.write("\n")
     for flop in sorted(spare_flops, key=netlist_name):
         output.write(f"spare {netlist_name(flop)}\n")
+    if used_flops and not spare_flops:
+        output.write("\n")
+    for flop in sorted(used_flops, key=netlist_name):
+        output.write(f"used_spare {netlist_name(flop)} {used_spares[flop.getName()]}\n")
 
 # Netlist without the filler cells, which carry no signal and no model.
 # They are taken out of this session's copy only.

@@ -6,6 +6,13 @@ CHECK_SPEF_DIR ?= build/signoff/txdsp/parasitics
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_DIR ?= build/checks
 CHECK_TIMEOUT ?= 1800
+CHECK_PLACED_ODB ?= $(FLOW_PLACED_ODB)
+
+# Spares that a metal-only ECO used, one per line with its reason. They count
+# as logic in every check and view, and a used spare flop is the only
+# non-scan functional flop allowed. Left empty for releases without one.
+USED_SPARES ?=
+export USED_SPARES
 CHECKS := scan_shift xprop clock_skew utilization hold_cells slvt_share routing_layers
 CHECK_OPENROAD := openroad -no_init -threads 4 -exit
 CHECK_PYTHON := openroad -python -no_init -threads 4 -exit
@@ -78,7 +85,15 @@ check-routing_layers:
 # flops named as hold cells, every cell swapped to SLVT, a wire on M1, and a
 # die one row taller than the frozen outline. The [[fault]] entries of
 # signoff/txdsp.toml plant the same damage in place, in a copy of the project.
-FAULT_DIR := $(CHECK_DIR)/faults
+CHECK_FAULT_DIR ?= $(CHECK_DIR)/faults
+FAULT_DIR = $(CHECK_FAULT_DIR)
+
+# The reset fault damages the copy of regs.sv that CHECK_RTL names, which is
+# an ECO's patched copy on an ECO database. The damaged copy goes to standard
+# output because patch refuses an output path through the build/ link, and
+# --forward keeps patch from reversing the fault on a copy that already
+# lacks the reset, which it would do silently in batch mode.
+CHECK_REGS = $(filter %/regs.sv,$(CHECK_RTL))
 
 define make_fault
 	$(CHECK_PYTHON) scripts/check_faults.py $(1) $(2) $(FAULT_DIR)/$(1).odb > $(FAULT_DIR)/$(1).log 2>&1
@@ -97,8 +112,16 @@ checks-faults:
 	@mkdir -p $(FAULT_DIR)
 	$(call make_fault,scan_enable,$(CHECK_ODB))
 	$(call expect_miss,scan_shift,CHECK_ODB=$(FAULT_DIR)/scan_enable.odb)
-	patch -p1 --batch --silent -o $(FAULT_DIR)/regs.sv -i tests/faults/pslverr_reset.patch
-	$(call expect_miss,xprop,CHECK_RTL="$(patsubst rtl/regs.sv,$(FAULT_DIR)/regs.sv,$(CHECK_RTL))")
+	@if [ $(words $(CHECK_REGS)) -ne 1 ] || [ ! -f "$(CHECK_REGS)" ]; then \
+	  echo "checks-faults: CHECK_RTL names $(words $(CHECK_REGS)) regs.sv files ($(CHECK_REGS)), not one that exists"; \
+	  exit 1; \
+	fi
+	patch --batch --forward --silent -r - -o - $(CHECK_REGS) tests/faults/pslverr_reset.patch > $(FAULT_DIR)/regs.sv
+	@if cmp -s $(CHECK_REGS) $(FAULT_DIR)/regs.sv; then \
+	  echo "checks-faults: $(FAULT_DIR)/regs.sv is not damaged"; \
+	  exit 1; \
+	fi
+	$(call expect_miss,xprop,CHECK_RTL="$(patsubst $(CHECK_REGS),$(FAULT_DIR)/regs.sv,$(CHECK_RTL))")
 	$(call make_fault,clock_delay,$(CHECK_ODB))
 	$(call expect_miss,clock_skew,CHECK_ODB=$(FAULT_DIR)/clock_delay.odb)
 	$(call make_fault,small_netlist,$(CHECK_FLOORPLAN_ODB))
@@ -109,7 +132,7 @@ checks-faults:
 	$(call expect_miss,slvt_share,CHECK_ODB=$(FAULT_DIR)/slvt.odb)
 	$(call make_fault,m1_wire,$(CHECK_ODB))
 	$(call expect_miss,routing_layers,CHECK_ODB=$(FAULT_DIR)/m1_wire.odb)
-	$(CHECK_PYTHON) tests/faults/grown_die.py $(FLOW_PLACED_ODB) $(FAULT_DIR)/grown_die.odb > $(FAULT_DIR)/grown_die.log 2>&1
+	$(CHECK_PYTHON) tests/faults/grown_die.py $(CHECK_PLACED_ODB) $(FAULT_DIR)/grown_die.odb > $(FAULT_DIR)/grown_die.log 2>&1
 	@if $(MAKE) --no-print-directory floorplan-check FLOW_PLACED_ODB=$(FAULT_DIR)/grown_die.odb NUM_THREADS=4 \
 	  > $(FAULT_DIR)/floorplan.log 2>&1; then \
 	  echo "checks-faults: floorplan-check passed on a damaged input"; \

@@ -166,6 +166,13 @@ eco-checks: eco-source
 eco-floorplan-check:
 	$(OPENROAD_PYTHON) flow/check_floorplan.py $(ECO_DIR)/final.odb
 
+# The project's own checks on damaged copies of the ECO database and of its
+# patched RTL, where each must miss
+.PHONY: eco-checks-faults
+eco-checks-faults: eco-source
+	$(MAKE) --no-print-directory checks-faults $(ECO_CHECK_ARGS) CHECK_PLACED_ODB=$(ECO_DIR)/final.odb \
+	  CHECK_FAULT_DIR=build/checks-faults-$(ECO)
+
 # The ECO's whole sign-off: its database and views, the command, the
 # project's checks and the read-back of the views
 eco-signoff: eco-flow

@@ -71,7 +71,8 @@ elif fault == "slvt":
     for inst in logic_cells():
         name = inst.getMaster().getName()
         twin = master(name.rsplit("_", 1)[0] + "_SL")
-        if not name.endswith("_SL") and twin is not None and inst.swapMaster(twin):
+        # dont_touch cells (the spares and their ties) refuse a new master
+        if not name.endswith("_SL") and twin is not None and not inst.isDoNotTouch() and inst.swapMaster(twin):
             swapped += 1
     print(f"{swapped} cells swapped to SLVT")
 

@@ -106,6 +106,7 @@ def clock_port(inst):
 
 chains = []
 listed_spares = []
+described_used = {}
 with open(description) as text:
     for line in text:
         words = line.split()
@@ -117,6 +118,8 @@ with open(description) as text:
             chains[-1]["flops"].append((int(words[1]), int(words[2]), words[3]))
         elif words[0] == "spare":
             listed_spares.append(words[1])
+        elif words[0] == "used_spare":
+            described_used[words[1]] = " ".join(words[2:])
         elif words[0] != "end":
             chains[-1][words[0]] = words[1]
 
@@ -181,14 +184,53 @@ def spare_fault(inst, dont_touch):
     return None
 
 
+def drives_load(iterm):
+    net = iterm.getNet()
+    return net is not None and bool(net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()))
+
+
+def use_fault(inst):
+    """Why a spare listed as used is not in use (an input tied or open, no output load), or None."""
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and (iterm.getNet() is None or tied(iterm.getNet())):
+            return f"its {iterm.getMTerm().getName()} pin is {'tied' if iterm.getNet() else 'on no net'}"
+    if not any(drives_load(iterm) for iterm in inst.getITerms() if iterm.isOutputSignal()):
+        return "its output drives nothing"
+    return None
+
+
+# Used spares of a metal-only ECO, one per line with its reason
+used_spares = {}
+used_list = os.environ.get("USED_SPARES", "")
+if used_list and not os.path.isfile(used_list):
+    misses.append(f"the list of used spares {used_list} does not exist")
+elif used_list:
+    with open(used_list) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or not re.search(r"[A-Za-z]{2,}", words[1]) \
+                    or words[0] in used_spares:
+                misses.append(f"line {number} of {used_list} is not a new spare's name followed by its reason")
+                continue
+            used_spares[words[0]] = " ".join(words[1].split())
+for name in used_spares:
+    fault = "the netlist has no such cell" if name not in instances else use_fault(instances[name])
+    if fault is not None:
+        misses.append(f"{name} is listed as a used spare, but {fault}")
+
 dont_touch = {plain(inst.getName()) for inst in block.getInsts() if inst.isDoNotTouch()}
 spares = []
+used_flops = {}
 for name, inst in sorted(instances.items()):
     if not inst.getMaster().getName().startswith("DFF"):
         continue
     fault = spare_fault(inst, name in dont_touch)
     if fault is None:
         spares.append(name)
+    elif name in used_spares:
+        used_flops[name] = used_spares[name]
     elif name.startswith("spare_"):
         misses.append(f"{name} is named as a spare, but {fault}")
     elif inst.findITerm("RESETN") is None:
@@ -196,6 +238,9 @@ for name, inst in sorted(instances.items()):
 if spares != sorted(listed_spares):
     misses.append(f"{len(spares)} spare flops in the netlist, {len(listed_spares)} in the description, "
                   f"differing in {sorted(set(spares) ^ set(listed_spares))[:4]}")
+if used_flops != described_used:
+    misses.append(f"{len(used_flops)} used spare flops in the netlist, {len(described_used)} in the description, "
+                  f"differing in {sorted(set(used_flops.items()) ^ set(described_used.items()))[:4]}")
 
 for line in misses[:40]:
     print(line)
@@ -203,5 +248,7 @@ if misses:
     print(f"MISS netlist: {len(misses)} differences")
     sys.exit(1)
 outside = f", {len(spares)} spare flops outside the chains" if spares else ""
+if used_flops:
+    outside += f", {len(used_flops)} used spare flops outside the chains"
 print(f"PASS netlist: {len(written)} instances linked with the routed connections ({', '.join(sorted(unmodelled.split()))} "
       f"without Liberty), {len(chains)} chains of {stitched} flops as described{outside}")

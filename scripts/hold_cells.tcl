@@ -94,9 +94,64 @@ proc is_spare_tie {inst spares} {
   return [expr {$loads > 0}]
 }
 
+# Used spares of a metal-only ECO, one per line with its reason, count as
+# logic. Each must be wired in: no input tied or open, and a load on its output.
+proc use_fault {inst} {
+  set driven 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && ($net eq "NULL" || [is_tied $net])} {
+      return "its [[$iterm getMTerm] getName] pin is tied or on no net"
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      if {[llength [$net getBTerms]] > 0} {
+        set driven 1
+      }
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set driven 1
+        }
+      }
+    }
+  }
+  return [expr {$driven ? "" : "its output drives nothing"}]
+}
+
+set used_spares [dict create]
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  set used_list $::env(USED_SPARES)
+  if {![file isfile $used_list]} {
+    puts "MISS hold_cells: the list of used spares $used_list does not exist"
+    exit 1
+  }
+  set stream [open $used_list]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {![regexp {^(spare_\S+)\s+(.*[A-Za-z]{2}.*)$} $line -> name reason] || [dict exists $used_spares $name]} {
+      puts "MISS hold_cells: line $number of $used_list is not a new spare's name followed by its reason"
+      exit 1
+    }
+    dict set used_spares $name $reason
+  }
+  close $stream
+}
+foreach name [dict keys $used_spares] {
+  set inst [[ord::get_db_block] findInst $name]
+  set fault [expr {$inst eq "NULL" ? "the block has no such cell" : [use_fault $inst]}]
+  if {$fault ne ""} {
+    puts "MISS hold_cells: $name is listed as a used spare, but $fault"
+    exit 1
+  }
+}
+
 set spares [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[is_spare $inst]} {
+  if {![dict exists $used_spares [$inst getName]] && [is_spare $inst]} {
     dict set spares [$inst getName] 1
   }
 }
@@ -183,6 +238,9 @@ foreach key [lsort [dict keys $table]] {
 set spare_text ""
 if {[dict size $spares] > 0} {
   set spare_text [format ", %d spare cells of %.1f um2 counted apart" [dict size $spares] $spare_area]
+}
+if {[dict size $used_spares] > 0} {
+  append spare_text [format ", %d used spares counted as logic" [dict size $used_spares]]
 }
 puts $out [format "%d hold cells, %d of them on paths that end at a scan input, standard-cell area %.1f um2%s, %s" \
   [llength $hold_cells] $scan_cells $cell_area $spare_text $parasitics]

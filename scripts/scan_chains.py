@@ -1,5 +1,6 @@
 # Scan netlist from the database, and each chain's length and inversion
 import os
+import re
 import sys
 
 import odb
@@ -55,15 +56,59 @@ def spare_fault(inst):
     return None
 
 
-# Flops outside the chains: spares, and the reset synchronizers with their
-# asynchronous reset
+def drives_load(iterm):
+    net = iterm.getNet()
+    return net is not None and bool(net.getBTerms() or any(load.isInputSignal() for load in net.getITerms()))
+
+
+def use_fault(inst):
+    """Why a spare listed as used is not in use (an input tied or open, no output load), or None."""
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and (iterm.getNet() is None or tied(iterm.getNet())):
+            return f"its {iterm.getMTerm().getName()} pin is {'tied' if iterm.getNet() else 'on no net'}"
+    if not any(drives_load(iterm) for iterm in inst.getITerms() if iterm.isOutputSignal()):
+        return "its output drives nothing"
+    return None
+
+
+def read_used_spares(path):
+    """Instance names and reasons of the list of used spares, none without a list."""
+    used = {}
+    if not path:
+        return used
+    if not os.path.isfile(path):
+        sys.exit(f"MISS scan_shift: the list of used spares {path} does not exist")
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            words = line.split(maxsplit=1)
+            if not words or words[0].startswith("#"):
+                continue
+            if not words[0].startswith("spare_") or len(words) < 2 or not re.search(r"[A-Za-z]{2,}", words[1]) \
+                    or words[0] in used:
+                sys.exit(f"MISS scan_shift: line {number} of {path} is not a new spare's name followed by its reason")
+            used[words[0]] = words[1].strip()
+    return used
+
+
+used_spares = read_used_spares(os.environ.get("USED_SPARES", ""))
+for name in used_spares:
+    inst = block.findInst(name)
+    fault = "the block has no such cell" if inst is None else use_fault(inst)
+    if fault is not None:
+        sys.exit(f"MISS scan_shift: {name} is listed as a used spare, but {fault}")
+
+# Flops outside the chains: spares, used spare flops of a metal-only ECO,
+# and the reset synchronizers with their asynchronous reset
 spare_count = 0
+used_count = 0
 for inst in block.getInsts():
     if not inst.getMaster().getName().startswith("DFF"):
         continue
     fault = spare_fault(inst)
     if fault is None:
         spare_count += 1
+    elif inst.getName() in used_spares:
+        used_count += 1
     elif inst.getName().startswith("spare_"):
         sys.exit(f"MISS scan_shift: {inst.getName()} is named as a spare, but {fault}")
     elif inst.findITerm("RESETN") is None:
@@ -99,7 +144,11 @@ if stitched != flop_count:
     sys.exit(f"MISS scan_shift: {stitched} flops on the chains, {flop_count} scan flops in the block")
 if spare_count:
     plusargs.append(f"+spares={spare_count}")
-    print(f"{stitched} scan flops on {CHAINS} chains, {spare_count} spare flops outside the chains")
+if used_count:
+    plusargs.append(f"+used_spares={used_count}")
+if spare_count or used_count:
+    used_text = f", {used_count} used spare flops outside the chains" if used_count else ""
+    print(f"{stitched} scan flops on {CHAINS} chains, {spare_count} spare flops outside the chains{used_text}")
 
 with open(arguments, "w") as file:
     file.write(" ".join(plusargs) + "\n")

@@ -66,6 +66,7 @@ module scan_shift_tb;
   int chain_errors;
   string lengths;
   int spares;
+  int used_spares;
   string outside;
 
   initial begin
@@ -83,10 +84,13 @@ module scan_shift_tb;
       end
     end
 
-    // Spare flops outside the chains
+    // Spare flops and used spare flops outside the chains
     outside = "";
     if ($value$plusargs("spares=%d", spares) && spares > 0) begin
       outside = $sformatf(", %0d spare flops outside the chains", spares);
+    end
+    if ($value$plusargs("used_spares=%d", used_spares) && used_spares > 0) begin
+      outside = {outside, $sformatf(", %0d used spare flops outside the chains", used_spares)};
     end
 
     // A random pattern for each chain, one bit per cycle

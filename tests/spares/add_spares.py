@@ -9,6 +9,9 @@ parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--clock-one-flop", action="store_true",
                     help="hang the first spare flop of SOURCE on the clock net of its nearest scan flop instead")
+parser.add_argument("--use-flop", metavar="NAME",
+                    help="wire spare flop NAME of SOURCE in ahead of the D pin of its nearest scan flop, on that "
+                         "flop's clock, as a metal-only ECO would use it")
 parser.add_argument("--verilog", help="also write the netlist of TARGET without fill")
 arguments = parser.parse_args()
 
@@ -133,7 +136,31 @@ def clock_one_flop():
     print(f"{spare.getName()} clocked from {clock.getName()}, the clock of {neighbour.getName()}")
 
 
-if arguments.clock_one_flop:
+# A used spare flop: clocked, its D on logic and its QN driving a load
+def use_flop(name):
+    spare = block.findInst(name)
+    if spare is None or not spare.getMaster().getName().startswith("DFF"):
+        raise SystemExit(f"add_spares: {name} is no flop of {arguments.source}")
+    where = spare.getLocation()
+    neighbour = min((inst for inst in block.getInsts()
+                     if inst.getMaster().getName().startswith("SDF") and not inst.isDoNotTouch()),
+                    key=lambda inst: distance(inst.getLocation(), where))
+    clock = neighbour.findITerm("CLK").getNet()
+    data = neighbour.findITerm("D").getNet()
+    output = odb.dbNet_create(block, f"{name}_qn")
+    spare.setDoNotTouch(False)
+    for pin, net in (("CLK", clock), ("D", data), ("QN", output)):
+        spare.findITerm(pin).disconnect()
+        spare.findITerm(pin).connect(net)
+    spare.setDoNotTouch(True)
+    neighbour.findITerm("D").disconnect()
+    neighbour.findITerm("D").connect(output)
+    print(f"{name} clocked from {clock.getName()}, D from {data.getName()}, QN to the D pin of {neighbour.getName()}")
+
+
+if arguments.use_flop:
+    use_flop(arguments.use_flop)
+elif arguments.clock_one_flop:
     clock_one_flop()
 else:
     add_groups()
