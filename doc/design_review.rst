@@ -278,3 +278,76 @@ same way before the work started.
      - Repair wherever the extracted timing of the whole block misses after
        the ECO route, with the margins of the 1.0 hold ECO.
      - the ECO's whole sign-off at SS, TT and FF in both modes
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (a swap-done flag by a metal-only ECO on the 1.1
+database, made from the spare cells) was reviewed in the same way before the
+work started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - No base netlist names the 1.1 database. With the 1.1 synthesis as
+       base, its numbered gates resolve to unrelated gates of the same names
+       in the database; with the 1.0 synthesis the 1.1 flops count as new;
+       with the database's own netlist the spare flops' D pins have no
+       partner.
+     - serious
+     - The base is the netlist written from the 1.1 final database, with the
+       spares, their ties and the physical cells left out and scan_en and
+       scan_mode held at 0. Cut points are found by function in its nets and
+       recorded with the net each took.
+     - ``equiv`` and ``rtl`` of ``txdsp-swapdone``, and the plan stage's
+       records (``records/cut_points.txt``, ``records/cut_nets.txt``)
+   * - F2
+     - A flop near the register block would hang a long branch and a spare
+       input on the one-cycle swap loop between the equalizer and the bank
+       state; a flop near the bank state clocked from a register-block leaf
+       would get a long clock branch.
+     - serious
+     - The flop is the spare flop nearest the driver of its set (the swap),
+       on the nearest ungated clk_dsp leaf there; only its output and the
+       clear decode cross to the register block.
+     - the swap loop's setup at SS before and after
+       (``reports/timing_base.txt``, ``reports/timing_route.txt``), and the
+       sign-off's ``clocks`` and ``slack`` on the 1.2 database
+   * - F3
+     - ``checks-faults`` damaged the working tree's ``rtl/regs.sv`` only, so
+       on an ECO's patched copy nothing was damaged.
+     - serious
+     - The four-state fault damages the ``regs.sv`` of the release's own RTL
+       list, and fails where that list has none or the patch does not apply.
+     - ``make eco-checks-faults`` and ``make swapdone-checks-faults`` in the
+       release run
+   * - F4
+     - The spares are x1 and x2 cells at fixed places; in 1.1, x1 gates on
+       long branches broke the 320 ps slew bar at SS.
+     - minor
+     - The spare stage bounds the wire of each x1 output at 60 um and puts
+       an unused BUFx2 spare on a longer branch; slew and capacitance are
+       read on the whole block after the ECO route.
+     - the sign-off's ``electrical`` on the 1.2 database
+   * - F5
+     - The plan's RTL change did not reach the swap event inside the bank
+       state, so the patch would not compile.
+     - minor
+     - ``bank_state`` and ``feedback`` each get one output port for it.
+     - the 1.2 function checks (``make swapdone-function``)
+   * - F6
+     - The 1.1 route stage deletes and remakes every touched net, so the
+       clock leaf, the swap net and the tie nets move all their wires.
+     - minor
+     - Not met: the 1.2 route stage remakes the touched nets as 1.1 does.
+       The mask list says so, and every sink of the clock leaf is timed again
+       by the sign-off.
+     - the project's GDS comparison of 1.1 and 1.2
+       (``make swapdone-masks``), and the 1.2 sign-off's timing

@@ -648,7 +648,17 @@ into chain 1 and the four of ``output_stage`` into chain 3.
 
 Release 1.2 adds one functional flop, the swap-done flag. It is made from a
 used spare flop, a plain flop without scan, so it is outside every chain and
-the chains stay as in 1.1.
+the chains stay as in 1.1. This has a test cost. The tester can neither load
+nor read the flag's flop, so stuck-at faults in its D cone (seven spare gates
+over the reset, the swap and the write decode of SWAP_STATUS) and in the flop
+itself are not covered by scan. The flag also feeds bit 7 of the clk_dsp read
+data, which is a scan flop. In a capture cycle with a SWAP_STATUS read
+selected, that bit would take an unknown value from the flag, so test
+patterns either hold rst_dsp_n low through capture (in shift mode the resets
+reach the flops directly), which clears the flag, or mask that capture. The
+scan view and the floorplan check accept this flop outside the chains only
+because the list of used spares (``eco/swapdone/used_spares.txt``) names it
+with its reason, and they miss on any other non-scan functional flop.
 
 Spare cells (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,7 +37,7 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function eco-function flow-ci ci-early floorplan-check
+CI_STEPS := ci-function eco-function swapdone-function flow-ci ci-early floorplan-check
 
 ci:
 	@passed=0; failed=0; \

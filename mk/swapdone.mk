@@ -182,7 +182,8 @@ swapdone-checks: swapdone-source
 	$(MAKE) --no-print-directory checks $(SD_CHECK_ARGS)
 
 swapdone-checks-faults: swapdone-source
-	$(MAKE) --no-print-directory checks-faults $(SD_CHECK_ARGS) CHECK_DIR=build/checks-faults-$(SD)
+	$(MAKE) --no-print-directory checks-faults $(SD_CHECK_ARGS) CHECK_PLACED_ODB=$(SD_DIR)/final.odb \
+	  CHECK_FAULT_DIR=build/checks-faults-$(SD)
 
 swapdone-floorplan-check:
 	USED_SPARES=$(SD_USED_SPARES) $(OPENROAD_PYTHON) flow/check_floorplan.py $(SD_DIR)/final.odb

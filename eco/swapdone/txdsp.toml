@@ -171,3 +171,23 @@ built = "$eco_dir/views/txdsp_func_TT_min.lib"
 [[rebuilt]]
 committed = "eco/swapdone/views/txdsp_func_FF_min.lib"
 built = "$eco_dir/views/txdsp_func_FF_min.lib"
+
+# Faults of the checks that the ECO changes: a clocked spare flop that the
+# list of used spares does not name is a functional flop with no scan access
+# and no reason, and the scan shift check and the floorplan check must miss
+# on it.
+[[fault]]
+name = "unlisted_used_flop_scan"
+patch = "tests/faults/unlisted_used_flop.patch"
+command = "make --no-print-directory check-scan_shift CHECK_ODB=build/eco/swapdone/final.odb USED_SPARES=eco/swapdone/used_spares.txt"
+says = "is named as a spare, but its CLK pin"
+needs = ["build/eco/swapdone/final.odb"]
+release = true
+
+[[fault]]
+name = "unlisted_used_flop_floorplan"
+patch = "tests/faults/unlisted_used_flop.patch"
+command = "make --no-print-directory swapdone-floorplan-check"
+says = "is named as a spare, but its CLK pin"
+needs = ["build/eco/swapdone/final.odb"]
+release = true
