@@ -19,7 +19,8 @@ SD_OPENROAD_PYTHON := ECO_DIR=$(SD_DIR) BASE_DIR=$(SD_BASE_DIR) $(OPENROAD_PYTHO
 
 .PHONY: swapdone-source swapdone-synth swapdone-flow swapdone-views swapdone-views-update swapdone-views-check \
   swapdone-views-check-faults swapdone-checks swapdone-checks-faults swapdone-floorplan-check \
-  swapdone-signoff swapdone-signoff-run swapdone-function swapdone-image swapdone-masks swapdone-used-spares
+  swapdone-signoff swapdone-signoff-run swapdone-function swapdone-image swapdone-masks swapdone-nets \
+  swapdone-used-spares
 
 # Runs one ECO step with its output in a log, and shows the end of the log if it fails
 define swapdone_step
@@ -147,6 +148,15 @@ $(SD_DIR)/reports/masks.txt: $(ECO_DIR)/final.gds $(SD_DIR)/final.gds scripts/co
 	@mv $@.next $@
 	@tail -n 1 $@
 
+# The nets whose wiring differs between the 1.1 and 1.2 DEF, split into the
+# nets that the route stage remade and the others
+swapdone-nets: $(SD_DIR)/reports/nets.txt
+
+$(SD_DIR)/reports/nets.txt: $(ECO_DIR)/final.odb $(SD_DIR)/final.odb scripts/compare_def_nets.py
+	python3 scripts/compare_def_nets.py $(ECO_DIR)/final.def $(SD_DIR)/final.def $(SD_DIR)/records/eco_nets.txt > $@.next
+	@mv $@.next $@
+	@tail -n 1 $@
+
 # The used spares, as the checks and views read them: generated from the
 # spare stage's record by this target and committed
 swapdone-used-spares: $(SD_DIR)/2_spares.odb
@@ -190,7 +200,7 @@ swapdone-floorplan-check:
 
 # The ECO's whole sign-off: its database and views, the command, the
 # project's checks and the read-back of the views
-swapdone-signoff: swapdone-flow swapdone-masks
+swapdone-signoff: swapdone-flow swapdone-masks swapdone-nets
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) swapdone-views NUM_THREADS=4
 	$(MAKE) --no-print-directory -k swapdone-signoff-run swapdone-floorplan-check swapdone-checks swapdone-views-check
 
