@@ -346,8 +346,15 @@ work started.
      - The 1.1 route stage deletes and remakes every touched net, so the
        clock leaf, the swap net and the tie nets move all their wires.
      - minor
-     - Not met: the 1.2 route stage remakes the touched nets as 1.1 does.
-       The mask list says so, and every sink of the clock leaf is timed again
-       by the sign-off.
+     - The first branch is not met: the detailed router routes every net
+       that the global router marks changed again, so no touched net keeps
+       its wires. An ECO route with the wires left in place (run
+       keep-wires-1) kept 483 of the 1,438 old segments of the 16 changed
+       nets, against 409 with the nets made again, and the 1.2 route stage
+       stays as 1.1's. The other branch stands: the mask list names every
+       layer that changed, no untouched net's wiring changed, and every sink
+       of the clock leaf is timed again by the sign-off.
      - the project's GDS comparison of 1.1 and 1.2
-       (``make swapdone-masks``), and the 1.2 sign-off's timing
+       (``make swapdone-masks``), its net-by-net DEF comparison
+       (``make swapdone-nets``), run keep-wires-1, and the 1.2 sign-off's
+       timing

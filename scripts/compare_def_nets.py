@@ -6,7 +6,10 @@ Reads the NETS section of each DEF and compares, for every net, its
 connections and its routing statements (the text after + ROUTED, with the
 spacing made even). TOUCHED.txt lists the nets that an ECO meant to change,
 one name a line; the nets whose wiring changed are then split into touched
-and untouched ones. The last line gives the counts. It fails (exit 1) where
+and untouched ones. For each changed net it gives how many of its routing segments (the
+statements between NEW) are the same in both, as a measure of the wires
+kept; a segment that was only split or merged counts as not kept. The last
+line gives the counts. It fails (exit 1) where
 a DEF has no NETS section or a net statement that it cannot read, and exit 0
 means only that the comparison ran: the figures are the result.
 """
@@ -62,12 +65,18 @@ def main():
         print(f"added {name}")
     for name in removed:
         print(f"removed {name}")
+    old_segments = kept_segments = 0
     for name in changed:
         kind = "touched" if name in touched else "untouched"
         what = "connections and wires" if name in rewired else "wires"
-        print(f"changed {kind} {name}: {what}")
+        old = set(before[name][1])
+        kept = len(old & set(after[name][1]))
+        old_segments += len(old)
+        kept_segments += kept
+        print(f"changed {kind} {name}: {what}, {kept} of {len(old)} segments kept, {len(after[name][1])} after")
     print(f"nets before {len(before)}, after {len(after)}; added {len(added)}, removed {len(removed)}; "
-          f"wiring changed {len(changed)} ({len(changed) - len(untouched)} touched, {len(untouched)} untouched)")
+          f"wiring changed {len(changed)} ({len(changed) - len(untouched)} touched, {len(untouched)} untouched); "
+          f"segments of the changed nets kept {kept_segments} of {old_segments}")
 
 
 if __name__ == "__main__":

@@ -21,9 +21,9 @@ result() {
 python3 scripts/compare_def_nets.py $dir/base.def $dir/eco.def $dir/touched.txt > "$work/eco.log" 2>&1
 status=$?
 if [ $status -eq 0 ] && grep -qx "added d" "$work/eco.log" &&
-   grep -qx "changed touched b: connections and wires" "$work/eco.log" &&
-   grep -qx "changed untouched c: wires" "$work/eco.log" && ! grep -q " a:" "$work/eco.log" &&
-   grep -qx "nets before 3, after 4; added 1, removed 0; wiring changed 2 (1 touched, 1 untouched)" "$work/eco.log"; then
+   grep -qx "changed touched b: connections and wires, 1 of 1 segments kept, 2 after" "$work/eco.log" &&
+   grep -qx "changed untouched c: wires, 0 of 1 segments kept, 1 after" "$work/eco.log" && ! grep -q " a:" "$work/eco.log" &&
+   grep -qx "nets before 3, after 4; added 1, removed 0; wiring changed 2 (1 touched, 1 untouched); segments of the changed nets kept 1 of 2" "$work/eco.log"; then
   result ok "a reordered net is unchanged, a touched and an untouched change are told apart"
 else
   result failed "touched and untouched changes (exit $status):"; cat "$work/eco.log"
