@@ -31,3 +31,19 @@ txdsp-polarity,setup_slack_ns,0.034397
 txdsp-polarity,synth_cells,50802
 txdsp-polarity,timed_endpoints,26144
 txdsp-polarity,wire_length_um,248945
+txdsp-swapdone,bench_block_cycles,128
+txdsp-swapdone,bench_latency_cycles,560
+txdsp-swapdone,bench_latency_spread_cycles,0
+txdsp-swapdone,cell_area_um2,7095.66
+txdsp-swapdone,core_area_um2,18736.8
+txdsp-swapdone,die_area_um2,20288.6
+txdsp-swapdone,excepted_endpoints,2644
+txdsp-swapdone,exceptions,34
+txdsp-swapdone,hold_slack_ns,0.008015
+txdsp-swapdone,max_delays_ns,14.16
+txdsp-swapdone,period_ns,0.96
+txdsp-swapdone,power_mw,138.449
+txdsp-swapdone,setup_slack_ns,0.034665
+txdsp-swapdone,synth_cells,51015
+txdsp-swapdone,timed_endpoints,26147
+txdsp-swapdone,wire_length_um,249307

@@ -7,6 +7,8 @@
 # that the base lacks, is changed. The new logic is expressed over cut
 # points, nets of the base whose function equals a net of the patched
 # netlist, and mapped by ABC onto the functions that the spare groups hold.
+# Each planned function is proved by z3 against the patched netlist's next
+# state before it is taken, since random values can miss a wide decode.
 # The result is a plan for the spare selection stage, which wires it.
 import hashlib
 import json
@@ -91,6 +93,7 @@ def parse_netlist(text):
 def read_functions():
     functions = {}
     outputs = {}
+    expressions = {}
     for file in sorted(os.listdir(lib_dir)):
         if not file.endswith("_SS.lib"):
             continue
@@ -108,14 +111,15 @@ def read_functions():
             match = re.match(r'^      function : "(.*)";', line)
             if match and cell and pin:
                 outputs.setdefault(cell, []).append(pin)
+                expressions[(cell, pin)] = match.group(1)
                 expression = match.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
                 expression = re.sub(r"\b([A-Z][A-Z0-9]*)\b", r'v["\1"]', expression)
                 expression = re.sub(r"\b1\b", "MASK", expression)
                 functions[(cell, pin)] = eval(f"lambda v, MASK: ({expression}) & MASK")
-    return functions, outputs
+    return functions, outputs, expressions
 
 
-functions, cell_outputs = read_functions()
+functions, cell_outputs, cell_expressions = read_functions()
 
 
 def leaf_value(key, salt):
@@ -437,6 +441,167 @@ def resolve(unmatched, found):
     return None
 
 
+
+# Exact proof of each planned function. The simulation above finds cut
+# points and change terms on random values, which a wide decode can pass by;
+# each output is therefore proved with z3 against the patched netlist's next
+# state over the registers, ports and macro outputs that both netlists share,
+# with scan_en and scan_mode held at 0. A plan that is not proved is refused.
+def liberty_to_smt(expression, inputs):
+    """A Liberty function string as an SMT-LIB Boolean term."""
+    tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[()!*+^&|']|\d", expression.replace(" ", ""))
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def atom():
+        token = take()
+        if token == "!":
+            return f"(not {atom()})"
+        if token == "(":
+            term = disjunction()
+            if take() != ")":
+                raise ValueError(expression)
+            return postfix(term)
+        if token in ("0", "1"):
+            return postfix("true" if token == "1" else "false")
+        if token not in inputs:
+            raise ValueError(f"{expression}: {token}")
+        return postfix(inputs[token])
+
+    def postfix(term):
+        while peek() == "'":
+            take()
+            term = f"(not {term})"
+        return term
+
+    def conjunction():
+        terms = [atom()]
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")")):
+            if peek() in ("*", "&"):
+                take()
+            terms.append(atom())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def exclusive():
+        terms = [conjunction()]
+        while peek() == "^":
+            take()
+            terms.append(conjunction())
+        return terms[0] if len(terms) == 1 else f"(xor {' '.join(terms)})"
+
+    def disjunction():
+        terms = [exclusive()]
+        while peek() in ("+", "|"):
+            take()
+            terms.append(exclusive())
+        return terms[0] if len(terms) == 1 else f"(or {' '.join(terms)})"
+
+    term = disjunction()
+    if position[0] != len(tokens):
+        raise ValueError(expression)
+    return term
+
+
+class Cones:
+    """SMT definitions of nets of both netlists over their shared leaves."""
+
+    def __init__(self):
+        self.lines = []
+        self.names = {}
+        self.leaves = {}
+
+    def leaf(self, key):
+        if key in HELD:
+            return "true" if HELD[key] else "false"
+        if key not in self.leaves:
+            self.leaves[key] = f"leaf{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[key]} Bool) ; {key}")
+        return self.leaves[key]
+
+    def net(self, netlist, tag, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (tag, current) in self.names:
+                stack.pop()
+                continue
+            if current.startswith(("1'", "0'")):
+                self.names[(tag, current)] = "true" if current.endswith("1") else "false"
+                stack.pop()
+                continue
+            key = netlist.leaf_key(current)
+            if key is not None:
+                self.names[(tag, current)] = self.leaf(key)
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            master, pins = netlist.cells[name]
+            inputs = [each for each in pins if each not in cell_outputs.get(master, [])]
+            missing = [pins[each] for each in inputs if (tag, pins[each]) not in self.names]
+            if missing:
+                stack += missing
+                continue
+            term = liberty_to_smt(cell_expressions[(master, pin)],
+                                  {each: self.names[(tag, pins[each])] for each in inputs})
+            label = f"{tag}{len(self.names)}"
+            self.lines.append(f"(define-fun {label} () Bool {term})")
+            self.names[(tag, current)] = label
+            stack.pop()
+        return self.names[(tag, net)]
+
+
+def table_term(terms, table):
+    """The table over the terms (first term fastest) as nested if-then-else."""
+    def build(index, rows):
+        values = {table >> row & 1 for row in rows}
+        if len(values) == 1:
+            return "true" if values.pop() else "false"
+        ones = [row for row in rows if row >> index & 1]
+        zeros = [row for row in rows if not row >> index & 1]
+        return f"(ite {terms[index]} {build(index + 1, ones)} {build(index + 1, zeros)})"
+    return build(0, list(range(1 << len(terms))))
+
+
+def variable_term(cones, number):
+    entry = variables[number]
+    if entry["kind"] in ("cut", "old"):
+        return cones.net(old, "base", entry["nets"][0] if entry["kind"] == "cut" else old_points[entry["key"]])
+    if entry["kind"] == "flop":
+        return cones.leaf(f"{entry['key']}/QN")
+    return cones.leaf(entry["key"])
+
+
+def prove(output):
+    """True where z3 proves the output's table equal to the patched next state."""
+    cones = Cones()
+    target = output["target"]
+    if target.startswith("flop "):
+        new_net = new.cells[target[5:]][1]["D"]
+    else:
+        new_net = new_points[target[4:]]
+    new_term = cones.net(new, "patched", new_net)
+    terms = [variable_term(cones, number) for number in output["variables"]]
+    script = "\n".join(["(set-logic QF_UF)"] + cones.lines +
+                       [f"(assert (not (= {new_term} {table_term(terms, output['table'])})))", "(check-sat)"]) + "\n"
+    result = subprocess.run(["z3", "-in", "-T:120"], input=script, capture_output=True, text=True)
+    answer = result.stdout.strip().splitlines()[:1]
+    if answer == ["unsat"]:
+        verdict = True
+    elif answer == ["sat"]:
+        verdict = False
+    else:
+        sys.exit(f"ECO ERROR: z3 gave no answer for {target}: {result.stdout.strip()} {result.stderr.strip()}")
+    print(f"{target}: {'proved' if verdict else 'NOT proved'} over {len(cones.leaves)} leaves "
+          f"and {len(cones.lines) - len(cones.leaves)} gates")
+    return verdict
+
+
 # Functions to build: each is an output with a truth table over variables
 outputs = []
 
@@ -509,7 +674,10 @@ for name in new_flops:
     found = cone_function(new.cells[name][1]["D"], name)
     if found is None:
         sys.exit(f"ECO ERROR: the next state of {name} has no small cut in the base")
-    outputs.append({"target": f"flop {name}", "variables": found[0], "table": found[1]})
+    output = {"target": f"flop {name}", "variables": found[0], "table": found[1]}
+    if not prove(output):
+        sys.exit(f"ECO ERROR: the next state of {name} over cut points was not proved")
+    outputs.append(output)
 
     # The reset forces the next state over every row, and the set forces the
     # other value where the reset is off. The flop sits by its set.
@@ -620,7 +788,10 @@ for key in [key for key in changed if key in old_points]:
         if whole is None:
             sys.exit(f"ECO ERROR: the change of {key} is too wide for a metal-only ECO")
         print(f"{key}: whole next state over {len(whole[0])} cut points")
-        outputs.append({"target": f"pin {key}", "variables": whole[0], "table": whole[1]})
+        output = {"target": f"pin {key}", "variables": whole[0], "table": whole[1]}
+        if not prove(output):
+            sys.exit(f"ECO ERROR: the whole next state of {key} over cut points was not proved")
+        outputs.append(output)
         continue
     leaves, diff = found
 
@@ -657,7 +828,7 @@ for key in [key for key in changed if key in old_points]:
         if db_net(net) is None:
             continue
         try:
-            candidates.setdefault(signature(net), net)
+            candidates.setdefault(signature(net), []).append(net)
         except KeyError:
             continue
     # The new flops' outputs, which the base lacks
@@ -665,17 +836,17 @@ for key in [key for key in changed if key in old_points]:
         qn = new.cells[name][1]["QN"]
         leaf = f"{name}/QN"
         if leaves is not None and leaf in columns:
-            candidates.setdefault(columns[leaf], "new flop " + name)
+            candidates.setdefault(columns[leaf], []).append("new flop " + name)
         elif leaves is None:
-            candidates.setdefault(new_values[qn] | second_values()[1][qn] << PATTERNS, "new flop " + name)
-    over = None
-    if diff in candidates:
-        over = ([candidates[diff]], lambda values, m: values[0])
-    elif mask ^ diff in candidates:
-        over = ([candidates[mask ^ diff]], lambda values, m: m ^ values[0])
+            candidates.setdefault(new_values[qn] | second_values()[1][qn] << PATTERNS, []).append("new flop " + name)
+    # Every base net (or its complement) whose signature equals the change is
+    # a candidate; the first whose plan z3 proves is taken
+    options = [([net], lambda values, m: values[0]) for net in candidates.get(diff, [])]
+    options += [([net], lambda values, m: m ^ values[0]) for net in candidates.get(mask ^ diff, [])]
     # Else the fewest base nets, taken greedily, of which the change is a
     # function; a setting of them that no leaf setting gives reads 0
-    if over is None:
+    if not options:
+        first_nets = {table: nets[0] for table, nets in candidates.items()}
         rows = range(mask.bit_length())
         chosen = []
         while True:
@@ -694,9 +865,9 @@ for key in [key for key in changed if key in old_points]:
                     pair = counts.setdefault(signature_row, [0, 0])
                     pair[diff >> row & 1] += 1
                 return -sum(zeros * ones for zeros, ones in counts.values()), -len(counts)
-            best = max(sorted(candidates.items(), key=lambda item: item[1]), key=split)
+            best = max(sorted(first_nets.items(), key=lambda item: item[1]), key=split)
             chosen.append((best[0], best[1]))
-        print(f"{key}: {len(candidates)} candidate nets, tried {' '.join(net for table, net in chosen)}")
+        print(f"{key}: {len(first_nets)} candidate nets, tried {' '.join(net for table, net in chosen)}")
         if all(len(values) == 1 for values in groups.values()):
             nets = [net for table, net in chosen]
             function_of = {signature_row: values.pop() for signature_row, values in groups.items()}
@@ -708,23 +879,44 @@ for key in [key for key in changed if key in old_points]:
                     if function_of.get(signature_row, 0):
                         result |= 1 << row
                 return result
-            over = (nets, compose)
+            options.append((nets, compose))
             print(f"{key}: change is a function of {len(nets)} base nets: {' '.join(nets)}")
-    old_variable = variable("old", key, [db_inst(key.split("/")[0]).findITerm(key.split("/")[1]).getNet().getName()],
-                            f"old next state of {key}")
-    if over is not None:
-        nets, compose = over
+    # Variables of an attempt that is not proved are taken back
+    snapshot = (len(variables), dict(variable_of))
+
+    def restore():
+        del variables[snapshot[0]:]
+        variable_of.clear()
+        variable_of.update(snapshot[1])
+
+    def old_variable():
+        return variable("old", key, [db_inst(key.split("/")[0]).findITerm(key.split("/")[1]).getNet().getName()],
+                        f"old next state of {key}")
+
+    def joined(change, old_column, table_mask):
+        if join == "or":
+            return old_column | change
+        if join == "and_not":
+            return old_column & (table_mask ^ change)
+        return old_column ^ change
+
+    planned = None
+    for nets, compose in options:
+        restore()
         change_variables = [leaf_variable(f"{net[9:]}/QN") if net.startswith("new flop ") else
                             variable("cut", net, [net], f"base net for the change of {key}") for net in nets]
         # The composed table over (old, nets), old fastest
         names = ["old"] + nets
         table_columns, table_mask = truth_tables(names)
         change = compose([table_columns[net] for net in nets], table_mask)
-        old_column = table_columns["old"]
+        output = {"target": f"pin {key}", "variables": [old_variable()] + change_variables,
+                  "table": joined(change, table_columns["old"], table_mask)}
         print(f"{key}: change is {' and '.join(nets)} composed, joined by {join}")
-    elif leaves is None:
-        sys.exit(f"ECO ERROR: the change of {key} is too wide for a metal-only ECO and no base nets carry it")
-    else:
+        if prove(output):
+            planned = output
+            break
+    if planned is None and leaves is not None:
+        restore()
         change_variables = [leaf_variable(leaf) for leaf in leaves]
         names = ["old"] + leaves
         table_columns, table_mask = truth_tables(names)
@@ -732,16 +924,24 @@ for key in [key for key in changed if key in old_points]:
         for row in range(1 << len(leaves)):
             if diff >> row & 1:
                 shifted |= 3 << (2 * row)
-        change = shifted & table_mask
-        old_column = table_columns["old"]
+        output = {"target": f"pin {key}", "variables": [old_variable()] + change_variables,
+                  "table": joined(shifted & table_mask, table_columns["old"], table_mask)}
         print(f"{key}: change over {len(leaves)} leaves, joined by {join}")
-    if join == "or":
-        table = old_column | change
-    elif join == "and_not":
-        table = old_column & (table_mask ^ change)
-    else:
-        table = old_column ^ change
-    outputs.append({"target": f"pin {key}", "variables": [old_variable] + change_variables, "table": table})
+        if prove(output):
+            planned = output
+    if planned is None:
+        # The whole next state over cut points of the patched netlist
+        restore()
+        whole = cone_function(new_points[key], key)
+        if whole is not None:
+            output = {"target": f"pin {key}", "variables": whole[0], "table": whole[1]}
+            print(f"{key}: whole next state over {len(whole[0])} cut points")
+            if prove(output):
+                planned = output
+    if planned is None:
+        restore()
+        sys.exit(f"ECO ERROR: no plan for the change of {key} was proved")
+    outputs.append(planned)
 
 
 # Spare-only Liberty for ABC, cut out of the kit's slow files
