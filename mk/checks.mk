@@ -140,3 +140,14 @@ checks-faults:
 	fi; \
 	grep "^MISS die is" $(FAULT_DIR)/floorplan.log
 	@echo "checks-faults: every check missed on its damaged input"
+
+# Tests of the project's own scripts for the ECO releases: spare cells
+# against the scan view and the checks, the GDS layer comparison and the DEF
+# net comparison. The first two read the routed 1.0 and 1.1 databases.
+.PHONY: script-tests
+script-tests:
+	@failed=0; \
+	tests/spares/run.sh build/script-tests/spares || failed=1; \
+	tests/gds/run.sh build/script-tests/gds || failed=1; \
+	tests/defnets/run.sh || failed=1; \
+	exit $$failed
