@@ -305,9 +305,12 @@ work started.
      - The base is the netlist written from the 1.1 final database, with the
        spares, their ties and the physical cells left out and scan_en and
        scan_mode held at 0. Cut points are found by function in its nets and
-       recorded with the net each took.
-     - ``equiv`` and ``rtl`` of ``txdsp-swapdone``, and the plan stage's
-       records (``records/cut_points.txt``, ``records/cut_nets.txt``)
+       recorded with the net each took, and each planned function is proved
+       by z3 against the patched netlist before it is taken.
+     - ``equiv`` and ``rtl`` of ``txdsp-swapdone`` (run swapdone-1 failed
+       both at ``u_regs.prdata[8]`` before the proof was added), and the
+       plan stage's records (``records/cut_points.txt``,
+       ``records/cut_nets.txt``) and log
    * - F2
      - A flop near the register block would hang a long branch and a spare
        input on the one-cycle swap loop between the equalizer and the bank
@@ -352,8 +355,9 @@ work started.
        keep-wires-1) kept 483 of the 1,438 old segments of the 16 changed
        nets, against 409 with the nets made again, and the 1.2 route stage
        stays as 1.1's. The other branch stands: the mask list names every
-       layer that changed, no untouched net's wiring changed, and every sink
-       of the clock leaf is timed again by the sign-off.
+       layer that changed (M1 to M6, V1 to V5), the wiring of 26 existing
+       nets changed, all of them touched and none other, and every sink of
+       the clock leaf is timed again by the sign-off.
      - the project's GDS comparison of 1.1 and 1.2
        (``make swapdone-masks``), its net-by-net DEF comparison
        (``make swapdone-nets``), run keep-wires-1, and the 1.2 sign-off's

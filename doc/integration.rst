@@ -7,6 +7,39 @@ Every figure below names the run that made it. Runs are listed in the run
 table of ``runs/``, and the release's run is release-1.0, made from commit
 6187299.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sticky swap-done flag, SWAP_STATUS [7], as a metal-only
+ECO on the 1.1 layout (:doc:`interface`, :doc:`release_notes`). Its run is
+release-1.2, made from commit 29ca650, which signed off 1.0, 1.1 and 1.2
+together. For the top level:
+
+* The outline, pins, pin layers and pin order, the ports and the abstract
+  are those of 1.1: ``eco/swapdone/views/txdsp.lef`` is byte for byte
+  ``eco/polarity/views/txdsp.lef``. No cell moved and the fill is unchanged.
+* SWAP_STATUS [7] reads 1 after an armed swap has taken effect, and any
+  write to SWAP_STATUS clears it; ID [15:8] reads 0x03. Software that wrote
+  SWAP_STATUS under 1.1, where a write did nothing, now clears the flag.
+* The new logic uses 20 spare cells of the feedback band and changes the
+  masks M1 to M6 and V1 to V5; the layers below M1 and V6 to M9 are those of
+  1.1. 643 spares are left for later metal-only changes.
+* The timing models of 1.2 (``eco/swapdone/views/``) differ from 1.1's only
+  in the clk_apb arcs, since the new gates load the APB decode and the ID
+  bit of the read data. Against the 1.1 models, at SS: the setup arcs of
+  ``apb_psel`` and ``apb_paddr`` grow by up to 45.4 ps (20.8 ps at FF),
+  against a clk_apb period of 10 ns; clock-to-output of ``apb_prdata[8]``
+  grows by 6.8 ps and of ``scan_out[7]`` by 6.1 ps; every other arc moves by
+  1.7 ps or less, and no clk_dsp, clk_half or clk_rx arc changes. The models
+  carry the reset arcs described under Views.
+* The flag's flop is outside the scan chains, and the chain description is
+  that of 1.1. A test program holds rst_dsp_n low through capture, which
+  clears the flag, or masks bit 7 of a SWAP_STATUS read in capture
+  (:doc:`specification`, Test).
+
+``make swapdone-views`` writes the 1.2 views into
+``build/eco/swapdone/views/``.
+
 Release 1.1
 -----------
 

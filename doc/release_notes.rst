@@ -4,6 +4,66 @@ Release notes
 Release 1.2
 -----------
 
+Release 1.2 adds a sticky swap-done flag to SWAP_STATUS, made as a metal-only
+ECO on the 1.1 database from the spare cells that 1.1 placed: no cell is
+added, removed, moved or resized, the fill stays, and the change is made by
+rewiring spare cells. Releases 1.0 and 1.1 stay buildable and signed off
+from the same checkout, and ``make -j3 release`` signs off all three in one
+run (``runs/release-1.2.rst``, which gives the verdicts and figures).
+
+The change
+~~~~~~~~~~
+
+SWAP_STATUS (0x208) [7] is set in the clk_dsp cycle in which an armed swap
+takes effect, the event that records the last swap block. Any write to
+SWAP_STATUS clears it and leaves the other bits as they are; rst_dsp_n clears
+it, the other resets leave it. A swap and a clearing write in the same cycle
+leave it set. A cancel, a refused arm and an arm not yet reached do not set
+it. ID [15:8] reads 0x03 (:doc:`specification`, Swap done (release 1.2)).
+
+The RTL, bench, model and case changes are patches in ``eco/swapdone/`` on top
+of 1.1's. The ECO stages work on a copy of the 1.1 final database:
+
+- The comparison base is the netlist written from the 1.1 database, with the
+  spares, their ties and the physical cells left out and scan_en and
+  scan_mode held at 0. Three endpoints change: the flag's flop, bit 7 of the
+  clk_dsp read data and ``u_regs.prdata[8]`` (the ID bit).
+- The new logic is expressed over cut points, nets of the base with the
+  function of a net of the patched netlist, each recorded with the net it
+  took, and mapped by ABC onto the spare functions only. Every planned
+  function is proved by z3 against the patched netlist before it is taken
+  (run swapdone-1: a change matched on random values alone had failed
+  ``equiv`` and ``rtl``).
+- 20 spares are used: one DFFHQNx1 flop (``spare_2_6_flop0``, 1.0 um from the
+  driver of its set, on the ungated leaf ``clknet_leaf_21_clk_dsp_regs``
+  beside ``u_feedback.armed_block[8]``), 5 INVx2, 7 NAND2x1, 3 NOR2x1,
+  2 AOI21x1 and 2 OAI21x1, from the groups 2_5, 2_6, 2_7, 2_8, 3_0 and 3_1 of
+  the feedback band, each the nearest free spare of its kind (19.8 um at
+  most). No branch needed a repeater. The list, with the reason of each, is
+  ``eco/swapdone/used_spares.txt``; 643 spares are left.
+- 46 nets touched, 20 of them new. The route stage makes each touched net
+  again, as 1.1's did; an attempt to keep their wires kept few more (run
+  keep-wires-1). The wiring of 26 existing nets changed, every one of them
+  touched, and no other net's.
+
+Masks
+~~~~~
+
+The project's own GDS comparison of 1.1 and 1.2 (``make swapdone-masks``)
+finds shapes that differ on M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6.
+Every other drawn layer is the same: everything below M1 (well, fin, Gate,
+GCut, Active, the selects, LIG, LISD and V0), the threshold-voltage and
+boundary layers, and V6, M7, V7, M8, V8 and M9. 1.2 thus takes 11 new masks
+on 1.1. The pin and label layers are the same on every metal.
+
+Compatibility
+~~~~~~~~~~~~~
+
+With the flag unread and SWAP_STATUS never written, every port of 1.2 equals
+1.1 in every cycle, apart from reads of ID and of SWAP_STATUS after a swap.
+Software that wrote SWAP_STATUS under 1.1 (a write had no effect there) now
+clears the flag. The outline, pins, pin order and the LEF are those of 1.1.
+
 Renewed views
 ~~~~~~~~~~~~~
 
@@ -22,7 +82,23 @@ renewed from the unchanged 1.0 and 1.1 databases:
 - 1.1: ``eco/polarity/views/txdsp_func_SS.lib``, ``_TT`` and ``_FF``, and
   their ``_min`` twins.
 
-The LEF of both releases did not change.
+The LEF of both releases did not change. The 1.2 views are committed under
+``eco/swapdone/views/``; the 1.2 LEF equals 1.1's.
+
+Weaknesses of 1.2
+~~~~~~~~~~~~~~~~~
+
+- Everything listed for 1.1 below still holds, except the optimistic reset
+  arcs, which the renewed views mend.
+- The flag's flop is a plain spare flop with no scan access: its D cone and
+  the flop itself are not covered by scan, and a capture with a SWAP_STATUS
+  read selected takes an unknown bit unless rst_dsp_n is held or the bit is
+  masked (:doc:`specification`, Test). The scan view and the floorplan check
+  accept it only because the list of used spares names it.
+- The review's wish to keep the touched nets' wires (F6) is not met: the
+  router makes a changed net again whole, so the mask list names M1 to M6
+  and the sign-off times every sink of the clock leaf again.
+- Hold margin stays +8.0 ps at FF, as in 1.1.
 
 1.1
 ---

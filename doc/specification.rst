@@ -413,8 +413,11 @@ with bank 1 at block 0x1200, and reads SWAP_STATUS in each engine until bit 7
 is set. A write that was still on its way when the swap came either clears
 the flag before the swap or meets it, and in both cases the flag reads 1.
 
-The flag is one flip-flop in the register block on the ungated clk_dsp, since
-the configuration clock gate opens only for register writes. ID [15:8] reads
+The flag is one flip-flop of the register block (``regs_dsp``) on the
+ungated clk_dsp, since the configuration clock gate opens only for register
+writes. In the layout it is a used spare flop in the feedback band, beside
+the logic that sets it, and only its output and the clear decode cross to
+the register block. ID [15:8] reads
 0x03 in 1.2. With the flag unread and SWAP_STATUS never written, every port
 of 1.2 carries the same value as in 1.1 in every cycle, apart from reads of ID
 and reads of SWAP_STATUS after a swap.

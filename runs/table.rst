@@ -176,3 +176,36 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,095
      - 51,950
      - :doc:`release-1.1`
+   * - swapdone-1
+     - 12
+     - 1.2 ECO database and its sign-off: FAIL (equiv, rtl at u_regs.prdata[8]); the plan stage gained its proof
+     - +34.7
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,096
+     - 51,950
+     - :doc:`swapdone-1`
+   * - keep-wires-1
+     - 12
+     - ECO route of 1.2 with the touched nets' wires left in place: 483 of 1,438 segments kept against 409; not adopted
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`keep-wires-1`
+   * - release-1.2
+     - 12
+     - make -j3 release from one clone at 29ca650: SIGNOFF PASS for txdsp, txdsp-polarity and txdsp-swapdone at the release bars
+     - +34.7
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,096
+     - 51,950
+     - :doc:`release-1.2`

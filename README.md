@@ -9,16 +9,17 @@ drives four 8-bit DAC codes. It is one flat hard block in ASAP7 at 1.0417 GHz
 with 14 SRAM macros, a 12-bit transform word and four clocks, timed in a
 functional and a scan-shift mode.
 
-![Release 1.1, routed: ECO cells in red, spare groups in blue; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-1.1.png)
+![Release 1.2, routed: the 20 used spare cells marked red, each by a square at its spare group; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-1.2.png)
 
-The picture is the routed block of release 1.1 (run release-1.1), made by
-`eco/polarity/image.py` with the 85 ECO cells marked red and the 51 spare
-groups blue, and reduced by `make eco-image` from the build of that run. The 1.0 picture is
+The picture is the routed block of release 1.2 (run release-1.2), made by
+`eco/swapdone/image.py` with each of the 20 spare cells that 1.2 uses marked
+by a red square at its group (M4 to M7 shown), and reduced by `make swapdone-image` from the build of
+that run. The 1.1 picture is `doc/images/routed-1.1.png` and the 1.0 picture
 `doc/images/routed.png`.
 
 ## Releases
 
-Release 1.0 is the signed-off block. Release 1.1 adds per-tributary polarity
+Release 1.0 is the block as first signed off. Release 1.1 adds per-tributary polarity
 inversion of the DAC codes as a functional ECO on the 1.0 database (every 1.0
 cell in its place, the same outline, pins and pin order, the clock tree
 changed only by new sinks), spare cells for later metal-only ECOs, and
@@ -29,16 +30,31 @@ ECO on that database and signs it off with its own (`eco/polarity/txdsp.toml`,
 name `txdsp-polarity`), which holds the same locked limits, a `[frozen]`
 table against the 1.0 database and its own targets.
 
-Run release-1.1 cloned main into a new folder with an empty `build/` and
-built release 1.0 with `make flow`, then `make signoff` (release 1.0) and
-`make eco-signoff` (release 1.1), both at the release bars with 8 threads.
-The checkout was brought forward by `git pull` between steps while fixes
-landed, and the last sign-off ran at commit 22dd063; the content hashes of
-the stages show which ones each step reran (`runs/release-1.1.rst`). The
-verdicts:
+Release 1.2 adds a sticky swap-done flag, SWAP_STATUS [7], as a metal-only
+ECO on the 1.1 database: 20 spare cells are rewired, and no cell is added,
+removed, moved or resized. `make swapdone-signoff` builds it on the 1.1
+database and signs it off with its own configuration
+(`eco/swapdone/txdsp.toml`, name `txdsp-swapdone`), whose `[frozen]` table
+against the 1.1 database keeps ports, pins, pin order, outline, placement,
+the base layers and the clock tree (one exception: the used spare flop as a
+new clk_dsp sink) and the power layers M8, V8 and M9, with goals of zero
+cells added, removed, moved and resized.
+
+Run release-1.2 cloned main at commit 29ca650 into a new folder with an empty
+`build/` and ran one command, `make -j3 release NUM_THREADS=8
+SIGNOFF_JOBS=4`, which builds the 1.0 flow, then signs off 1.0, builds and
+signs off 1.1, and builds and signs off 1.2, all at the release bars, with
+the own checks, the floorplan check and the read-back of each release's
+views, and the damaged-input runs (`checks-faults`, `views-check-faults`)
+on the 1.1 and 1.2 databases (`runs/release-1.2.rst`). It took 1 h 44 min
+and exited 0. The verdicts:
 
     SIGNOFF PASS txdsp: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS txdsp-polarity: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS txdsp-swapdone: 32 passed; not applicable: antenna, levels
+
+The earlier release runs were release-1.1 (1.0 and 1.1, with `git pull`
+between steps) and release-1.0.
 
 The release notes (`doc/release_notes.rst`) list the contents, the change,
 compatibility and weaknesses of each release, and the integration notes
@@ -50,31 +66,33 @@ Timing is from the sign-off command on the routed layout with extracted
 parasitics, at SS (0.63 V, 100 C), TT and FF, in both modes, with 5% OCV and
 the specification's uncertainty. The SRAMs have typical-only views, so every
 figure that rests on their timing or power is an estimate. The 1.1 column is
-from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0 (commit 6187299).
+from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0
+(commit 6187299). The 1.2 column is from run release-1.2 (commit 29ca650),
+which also rebuilt 1.0 and 1.1 and gave their figures again.
 
-| target | limit | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | bench workload |
-| latency spread | 0 | 0 | 0 | bench workload and pacing |
-| setup, both modes, every corner | no violation | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
-| hold, both modes, every corner | no violation | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
-| hold cells | under 10% of std-cell area | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS | 54 ps | `make checks` |
-| insertion delay | 350 ps each | at most 282 ps | 282 ps | `make checks` |
-| SLVT share | at most 35% | 18.4% of cells (spares apart) | 18.4% | `make checks` |
-| utilization, start and final | 52% at start | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
-| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
-| frozen ports, pins, order, outline, placement, clock tree | unchanged but listed exceptions | 7 of 7 | not judged | sign-off command (`frozen`) |
-| cells added, moved, removed | 751, 0, 5 at most | 750, 0, 5 | | sign-off command (`goals`) |
-| equivalence with the patched netlist and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
-| DRC and LVS | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
-| placed cells (`placed_cells`) | about 50,000 | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
-| power at the workload (TT) | | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
-| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+| target | limit | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | bench workload |
+| latency spread | 0 | 0 | 0 | 0 | bench workload and pacing |
+| setup, both modes, every corner | no violation | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
+| hold, both modes, every corner | no violation | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
+| hold cells | under 10% of std-cell area | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
+| insertion delay | 350 ps each | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
+| SLVT share | at most 35% | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
+| utilization, start and final | 52% at start | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
+| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
+| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
+| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
+| equivalence with the patched netlist and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
+| DRC and LVS | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
+| placed cells (`placed_cells`) | about 50,000 | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
+| power at the workload (TT) | | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
+| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
 
 Utilization is the area of every placed instance, SRAMs and taps included
 and fill left out, over the core area. The SRAMs' halos count as free area.
@@ -100,6 +118,22 @@ The integration notes (`doc/integration.rst`) say what each view stands for
 and how to use it.
 
 ## Status
+
+Release 1.2, closed: the swap-done flag as patches of the RTL, bench, model
+and cases on top of 1.1's, with new cases (18 cases in 12 runs); the
+metal-only ECO stages on the 1.1 database (plan proved by z3, nearest free
+spares, ECO route of the touched nets, final extraction, GDS and picture);
+the project's GDS comparison of 1.1 and 1.2 (`make swapdone-masks`: M1 to M6
+and V1 to V5 changed) and its net-by-net DEF comparison (`make
+swapdone-nets`); the ECO's own configuration with `frozen` (base layers,
+power layers, one listed clock-tree exception), `equiv`, `rtl`, goals of zero
+cells added, removed, moved and resized, its own views with `rebuilt`, its
+own record rows and two `[[fault]]` entries for the checks it changes; the
+renewed models of every release with reset arcs under the block's own bound.
+Run release-1.2 gave SIGNOFF PASS for all three configurations from one
+clone at one commit at the release bars, and the own checks, floorplan
+check, read-back and damaged-input runs passed on the 1.1 and 1.2
+databases. Nothing of 1.2 is open against a limit.
 
 Release 1.1, closed: the polarity change as patches of the RTL, bench,
 model and cases, with three new cases (15 cases in 12 runs); the ECO stages
@@ -134,7 +168,7 @@ timing is already flat timing.
 
 ### Open items and known weaknesses
 
-Nothing is open against a limit in either release. These weaknesses are
+Nothing is open against a limit in any release. These weaknesses are
 known and stay:
 
 - The SRAMs are the kit's fakeram and fakeregfile macros, with typical-only
@@ -152,9 +186,9 @@ known and stay:
   5% OCV was up to 35.0 ps (setup) and 20.0 ps (hold) below the models'
   (release-1.0). The renewed 1.0 models and the 1.1 models carry the derates
   in their input setup and hold arcs; clock-to-output stays nominal, and the
-  top derates it. The reset arcs of the models are optimistic by up to
-  209 ps at SS (they subtract clock latency, which the block's reset bound
-  ignores), and are reported, not judged.
+  top derates it. The reset arcs of the earlier models were optimistic by up
+  to 209 ps at SS; the renewed models of every release carry the block's own
+  reset bound, and the read-back judges them.
 - Clock-to-output in the models agrees with flat timing within 1% (largest
   difference 1.97 ps, dac_valid at SS), the lookup between two load points of
   the table. The early models take their transitions from the longest path,
@@ -168,7 +202,19 @@ known and stay:
   `rtl` compare point of the 1.0 logic rests on random cycles, as the
   command notes.
 - The spare flops have no scan access, and a spare used by a later ECO
-  stops being a spare in the checks.
+  stops being a spare in the checks. In 1.2 the swap-done flag is such a
+  flop: its D cone is not covered by scan, and a capture that reads
+  SWAP_STATUS needs rst_dsp_n held or bit 7 masked (specification, Test).
+- The 1.2 route stage makes each touched net again: the router routes a
+  changed net whole, and leaving the wires in place kept few more segments
+  (run keep-wires-1), so 1.2 changes M1 to M6 (review item F6, first branch
+  not met).
+- The 1.2 plan stage finds cut points and change terms on random values and
+  proves each before taking it; in run swapdone-1, before the proof was
+  added, a change matched on random values failed `equiv` and `rtl`.
+- CI (`.ci/run` on a fresh clone at e6b17c5, with an empty HOME) took
+  20 min 18 s while a flow of 8 threads ran beside it on the machine, just
+  over the 20-minute aim.
 - The 1.0 hold ECO's port margin is taken as met at endpoints that already
   have its delay cell, since 1.0 signed them off so; the 1.1 repair gives
   them no second cell.
@@ -191,7 +237,8 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/txdsp.toml --only lock,design,bench,coverage,mutants`,
-the same for release 1.1 on the patched copy (`make eco-function`), the flow through global placement, `signoff run --early` on the placed
+the same for releases 1.1 and 1.2 on their patched copies (`make eco-function`,
+`make swapdone-function`), the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan and scan check (`flow/check_floorplan.py`).
 
 `make place` runs the flow through detailed placement and `make gds` through
@@ -207,8 +254,8 @@ it took 70 minutes in release-1.0.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose verdict is the project's sign-off), Yosys with read_slang, OpenROAD
-with OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, ImageMagick
-(`make images` only) and the ASAP7 kit with its OpenROAD-flow-scripts
+with OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, z3 (the 1.2 plan
+stage's proof), ImageMagick (`make images` only) and the ASAP7 kit with its OpenROAD-flow-scripts
 platform in `$FLOW_HOME`.
 
 Release 1.1: `make eco-signoff` builds release 1.0's database if needed,
@@ -220,6 +267,20 @@ ECO's sign-off, the floorplan check and the project's own checks on the ECO
 database (`make eco-checks`) and the read-back of its views
 (`make eco-views-check`). `make eco-function` runs the 1.1 function checks,
 which CI runs beside 1.0's.
+
+Release 1.2: `make swapdone-signoff` builds the 1.1 database if needed,
+applies the 1.2 patches on top of the 1.1 copy (`make swapdone-source`),
+synthesizes the result, runs the ECO stages into `build/eco/swapdone/`
+(`make swapdone-flow`: plan, spares, ECO route, extraction, final database,
+GDS, picture, and the swap loop's timing before and after), compares the
+1.1 and 1.2 GDS and DEF (`make swapdone-masks`, `make swapdone-nets`),
+builds the 1.2 views and runs the ECO's sign-off, the floorplan check, the
+own checks and the read-back. `make script-tests` runs the tests of the
+project's own ECO scripts (spare cells against the scan view and checks,
+the GDS and DEF comparisons) on the routed 1.0 and 1.1 databases.
+`make swapdone-used-spares` writes the list
+of used spares (`eco/swapdone/used_spares.txt`) that the scan view and the
+checks read. `make -j3 release` is the release run of all three releases.
 
 ## Layout of the repository
 
@@ -236,5 +297,6 @@ which CI runs beside 1.0's.
 | `views/` | committed hand-off abstract and functional timing models, generated by `make views-update` |
 | `signoff/` | sign-off configuration and locked limits |
 | `eco/polarity/` | release 1.1: RTL and bench patches, ECO stages, configuration, committed 1.1 views |
+| `eco/swapdone/` | release 1.2: RTL and bench patches, metal-only ECO stages, configuration, used spares, committed 1.2 views |
 | `tests/` | the reference model's cases, the damaged inputs of the own checks, spare-cell tests |
 | `runs/` | run table and records |
