@@ -212,9 +212,11 @@ known and stay:
 - The 1.2 plan stage finds cut points and change terms on random values and
   proves each before taking it; in run swapdone-1, before the proof was
   added, a change matched on random values failed `equiv` and `rtl`.
-- CI (`.ci/run` on a fresh clone at e6b17c5, with an empty HOME) took
-  20 min 18 s while a flow of 8 threads ran beside it on the machine, just
-  over the 20-minute aim.
+- CI (`.ci/run` on a fresh clone with an empty HOME) is close to the
+  20-minute aim: 18 min 54 s at 48dbe8f with the machine otherwise idle
+  ("ci: 6 passed, 0 failed"; the function checks of the three releases took
+  about 10 min of it), and 20 min 18 s at e6b17c5 with a flow of 8 threads
+  running beside it.
 - The 1.0 hold ECO's port margin is taken as met at endpoints that already
   have its delay cell, since 1.0 signed them off so; the 1.1 repair gives
   them no second cell.
