@@ -5,12 +5,14 @@ This document gives what is seen at the ports and registers of ``txdsp``. The
 formats of header words, feedback messages and pilot RAM words, and the
 arithmetic behind the DAC codes, are in :doc:`specification`.
 
-It covers releases 1.0, 1.1 and 1.2. Release 1.1 adds a polarity inversion of
-each DAC tributary, and it differs from 1.0 only in the SKEW and ID registers
-and in the codes of an inverted tributary. Release 1.2 adds a swap-done flag to
-SWAP_STATUS, and it differs from 1.1 only in the SWAP_STATUS and ID registers.
-Those places are marked 1.1 or 1.2 below, and everything else holds for every
-release. The ports are the same in all three.
+It covers releases 1.0, 1.1, 1.2 and 2.0. Release 1.1 adds a polarity
+inversion of each DAC tributary, and it differs from 1.0 only in the SKEW and
+ID registers and in the codes of an inverted tributary. Release 1.2 adds a
+swap-done flag to SWAP_STATUS, and it differs from 1.1 only in the SWAP_STATUS
+and ID registers. Release 2.0 is 1.2 laid out again with gated SRAM clocks.
+Its ports and registers are 1.2's, ID included, and it differs from 1.2 only
+in the scan chains. Those places are marked 1.1, 1.2 or 2.0 below, and
+everything else holds for every release. The ports are the same in all four.
 
 Ports
 -----
@@ -57,6 +59,27 @@ scan_out         out    8     per chain  40%     chain outputs
 
 Scan chains 0 to 4 are in clk_dsp, 5 in clk_half, 6 in clk_rx and 7 in
 clk_apb. In the functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+With ``scan_en`` and ``scan_mode`` at 0, every port of 2.0 other than
+``scan_out`` carries in every cycle the same value as in 1.2 for the same
+inputs. 2.0's chains are stitched again and hold the swap-done flag as well,
+so its chain lengths and ``scan_out`` differ, and 1.2's test patterns do not
+apply to it. The chain lengths, in flops, are:
+
+=====  ========  ==========================  ===============================
+chain  clock     1.2 (run release-1.2)       2.0 (run RUN-NAME)
+=====  ========  ==========================  ===============================
+0      clk_dsp   1,095                       1,097
+1      clk_dsp   1,099                       1,097
+2      clk_dsp   1,096                       1,097
+3      clk_dsp   1,099                       1,097
+4      clk_dsp   1,096                       1,098
+5      clk_half  381                         381
+6      clk_rx    96                          96
+7      clk_apb   123                         123
+=====  ========  ==========================  ===============================
+
+The 2.0 lengths come from the 2.0 flow in build/lowpower/flow.
 
 Framer port
 ~~~~~~~~~~~
@@ -123,8 +146,8 @@ read as 0.
 offset  name             domain    access  fields
 ======  ===============  ========  ======  ==========================================
 0x000   ID               clk_apb   RO      [31:16] 0x5458, [15:8] release (0x01
-                                           in 1.0, 0x02 in 1.1, 0x03 in 1.2),
-                                           [7:0] W
+                                           in 1.0, 0x02 in 1.1, 0x03 in 1.2
+                                           and 2.0), [7:0] W
 0x004   RESET_STATUS     clk_apb   RO      [0] clk_half registers in reset (rst_half_n
                                            or rst_dsp_n), [1] clk_dsp registers in
                                            reset (rst_dsp_n), [2] clk_rx registers in
@@ -160,7 +183,9 @@ RO/WC registers are cleared by any write. Every register of a domain is
 cleared by that domain's reset, except the pilot RAM, whose contents are
 undefined after power-up and kept through every reset.
 
-Software tells the releases apart by ID [15:8]. In 1.0, bits 3, 7, 11 and 15
+Software tells the releases apart by ID [15:8], except 1.2 and 2.0, which
+have the same registers and the same ID. The chip's own revision register
+tells those two layouts apart. In 1.0, bits 3, 7, 11 and 15
 of SKEW are ignored and read as 0. In 1.1 they read back as written, and
 rst_dsp_n clears them with the delays. Software that wrote ones to those bits
 under 1.0 will invert the matching tributaries under 1.1. For example, 0xFFFF

@@ -13,12 +13,18 @@ one flat hard block in ASAP7 at 1.0417 GHz, with 14 SRAM macros and about
 Release 1.1 adds one function to release 1.0, a polarity inversion of each DAC
 tributary that software sets in the SKEW register (see `Polarity (release
 1.1)`_). It is made as a functional ECO on the 1.0 layout, and the same ECO
-places spare cells for later metal-only changes (see `Spare cells (release
-1.1)`_). Release 1.2 adds one function to release 1.1, a sticky swap-done flag
-in SWAP_STATUS (see `Swap done (release 1.2)`_), made as a metal-only ECO on
-the 1.1 layout from those spare cells.
+places spare cells for later metal-only changes (see `Spare cells (releases
+1.1 and 2.0)`_). Release 1.2 adds one function to release 1.1, a sticky
+swap-done flag in SWAP_STATUS (see `Swap done (release 1.2)`_), made as a
+metal-only ECO on the 1.1 layout from those spare cells.
+
+Release 2.0 keeps the function of 1.2 and lowers the power. Each SRAM clock
+pin whose port has idle cycles gets a clock gate of its own (see `SRAM clock
+gates (release 2.0)`_), and the block is laid out again from its RTL inside
+the 1.2 outline and pins. The swap-done flag is then an ordinary scan flop,
+and the spare cells are placed again in the new layout.
 Everything else in this document holds for every release, and what holds for
-1.1 or 1.2 alone is marked.
+1.1, 1.2 or 2.0 alone is marked.
 
 This document is the plan of record. The ports and registers are in
 :doc:`interface`, and the review findings and their tests are in
@@ -415,12 +421,13 @@ the flag before the swap or meets it, and in both cases the flag reads 1.
 
 The flag is one flip-flop of the register block (``regs_dsp``) on the
 ungated clk_dsp, since the configuration clock gate opens only for register
-writes. In the layout it is a used spare flop in the feedback band, beside
-the logic that sets it, and only its output and the clear decode cross to
-the register block. ID [15:8] reads
-0x03 in 1.2. With the flag unread and SWAP_STATUS never written, every port
-of 1.2 carries the same value as in 1.1 in every cycle, apart from reads of ID
-and reads of SWAP_STATUS after a swap.
+writes. In the 1.2 layout it is a used spare flop in the feedback band,
+beside the logic that sets it, and only its output and the clear decode
+cross to the register block. In 2.0 it is synthesized and placed like every
+other flop of ``regs_dsp``. ID [15:8] reads 0x03 in 1.2 and 2.0. With the
+flag unread and SWAP_STATUS never written, every port of 1.2 carries the same
+value as in 1.1 in every cycle, apart from reads of ID and reads of
+SWAP_STATUS after a swap.
 
 Feedback FIFO resets
 ~~~~~~~~~~~~~~~~~~~~
@@ -575,6 +582,22 @@ clk_dsp shares no clock path, so it gets no pessimism removal and keeps about
 budget. An SRAM read takes 218 ps plus the 10% derate of a typical-only view,
 so every SRAM output is registered next to the macro before any logic.
 
+The tree builder would give the SRAM clock pins a tree of their own, which
+clocks the macros well ahead of the flops that read them. The tree step
+therefore takes the 25 SRAM clock pins off before the tree is built and hangs
+them on the register tree afterwards. Each macro gets a leaf buffer
+(BUFx12_ASAP7_75t_SL) at its pins for each of its clocks, whose input joins
+the input net of the nearest register leaf with no clock gate before it. In
+1.0 to 1.2 this gives 17 leaf buffers.
+
+In 2.0 a gated pin stays on its own gate, and the gate takes the place of the
+leaf buffer. The tree step takes the gate's clock input off before the tree
+is built, moves the gate to its pin, and then hangs its clock input on the
+input net of the nearest ungated register leaf of its clock. The eight
+ungated pins of the transform delay lines keep a leaf buffer for each macro,
+four in all. The step stops with an error when a gated pin is not driven by
+its own gate or an ungated pin by a leaf buffer.
+
 In the shift mode every clock runs at 100 MHz with ``scan_en`` and
 ``scan_mode`` high, and each domain shifts its own chains.
 
@@ -628,7 +651,148 @@ Register groups that load only on an enable, such as configuration and
 status registers and the feedback staging register, are clocked through a
 wrapper around the ASAP7 integrated clock gate (ICGx1_ASAP7_75t_R), with its
 test enable driven by ``scan_en``. The transform chain runs every cycle and is
-not gated.
+not gated. In 1.0 to 1.2 no SRAM clock is gated. Release 2.0 adds a gate at
+every SRAM clock pin whose port has idle cycles, as the next section
+describes.
+
+SRAM clock gates (release 2.0)
+------------------------------
+
+The kit's SRAM views charge energy on every edge of a macro clock pin,
+whether the port is enabled or not, and up to 1.2 every SRAM clock pin
+toggles on every cycle of its clock. In 2.0 each SRAM wrapper (``sp_256x32``,
+``sp_128x64``, ``rf_128x64`` and ``rf_32x46``) drives each of its macro's
+clock pins through a gate of its own, ``macro_clock_gate``, a wrapper around
+ICGx5_ASAP7_75t_SL. The gate's enable is the port's access enable for that
+edge, the same signal that the macro samples: ``ce`` for a single-port RAM,
+``wen`` for a register file's write clock and ``ren`` for its read clock. Its
+test enable is ``scan_en``, so every macro is clocked on every shift cycle, as
+in 1.2. In a capture cycle a gated macro is clocked only when its port is
+enabled. Each wrapper has a parameter for each port (``GATED``, or
+``WRITE_GATED`` and ``READ_GATED``) that leaves the port's clock ungated.
+
+Macro clock pins
+~~~~~~~~~~~~~~~~
+
+The 14 macros have 25 clock pins, and 17 of them are gated. The pins of the
+transform delay lines are not gated. Their ports are written and read on
+every cycle, with ``wen`` and ``ren`` tied high, so a gate there would never
+close. Their wrappers are ``rf_64x64``, which has no gate, and ``rf_32x46``
+with both parameters at 0. The instance of every pin is listed in
+``lowpower/macro_clocks.tsv``, against which the final database is checked.
+
+==================  ==================  ===============  ============  ==========================
+macro               cell                pins             gate enable   port access
+==================  ==================  ===============  ============  ==========================
+pilot RAM           fakeram7_256x32     clk (clk_half)   ce            pilot map, pilot and
+                                                                       preamble slot pairs of
+                                                                       a block, register
+                                                                       accesses
+assembly X, Y       fakeregfile_128x64  wclk (clk_half)  wen           32 entries in a 64-cycle
+                                                                       slot
+                                        rclk (clk_dsp)   ren           one cycle in four while a
+                                                                       block is read
+fft, 64 samples     fakeregfile_64x64   wclk, rclk       none          every cycle
+                                        (clk_dsp)
+fft, 32 samples     fakeregfile_32x46   wclk, rclk       none          every cycle
+                                        (clk_dsp)
+reorder X, Y        fakeregfile_128x64  wclk (clk_dsp)   wen           64 of the 128 cycles of
+                                                                       a block
+                                        rclk (clk_dsp)   ren           64 of the 128 cycles of
+                                                                       a block's read
+bank 0, bank 1      fakeram7_128x64     clk (clk_dsp)    ce            every sample while the
+                                                                       bank is active, one write
+                                                                       per entry while it is not
+feedback FIFO       fakeregfile_32x46   wclk (clk_rx)    wen           one write per message
+                                        rclk (clk_dsp)   ren           one read per message
+ifft, 64 samples    fakeregfile_64x64   wclk, rclk       none          every cycle
+                                        (clk_dsp)
+ifft, 32 samples    fakeregfile_32x46   wclk, rclk       none          every cycle
+                                        (clk_dsp)
+output X, Y         fakeregfile_128x64  wclk (clk_dsp)   wen           64 of the 128 cycles of
+                                                                       a block
+                                        rclk (clk_dsp)   ren           55 cycles per block
+                                                                       (samples 9 to 63)
+==================  ==================  ===============  ============  ==========================
+
+The 1.0 wrapper's ICGx1_ASAP7_75t_R cannot drive a 25 fF macro clock pin. At
+SS it gives about 294 ps of slew at the pin, against the sign-off's clock-pin
+slew bar of 60 ps. ICGx5_ASAP7_75t_SL is the smallest single gate that keeps
+the pin's slew at least 12 ps under that bar at every corner, and it brings
+the pin 6 to 10 ps later at SS than 1.2's leaf buffer (run gate-budget).
+Since the gate takes the place of that buffer, no buffer follows it. Its
+place in the tree is described under `Clocks`_.
+
+A gate's clock input hangs on the input net of a register leaf, so its clock
+arrives about one leaf buffer's delay before the registers' clock pins, and
+the enable has to settle before that. Each enable is therefore a register
+output or a few gates after registers. The feedback FIFO's write and read
+enables come from its pointer comparison and the output stage's write
+enables from its position count, and all the others are register outputs.
+The kit's ICG has setup and hold arcs from ENA and SE to the rising edge of
+CLK, so the block's timing checks each gate's enable and test enable like the
+data input of a flop, at every corner.
+
+A gate that stays open, for example with its enable stuck at 1, changes no
+value at any port, only the number of edges at its pin. The bench cannot
+see such a fault.
+
+Idle read cycles
+~~~~~~~~~~~~~~~~
+
+A gated macro gets no clock edge on a cycle without an access, so its read
+data holds the last value that it drove. The SRAM models make the read data
+unknown after every edge without a read, so 2.0's macro outputs differ from
+1.2's only where 1.2's are unknown. A write still clocks a single-port macro,
+and its read data is then unknown in both releases. Every unit registers the
+macro output next to the macro and uses that register only where a tag that
+travels with the read marks it as read data:
+
+=============  ========================  =========================================
+unit           register, loaded          used
+=============  ========================  =========================================
+mapper         ``ram_data``, every       for the pilot map two cycles after the
+               cycle                     header's read, for pilot and preamble
+                                         slot pairs (``data_from_ram`` without
+                                         ``data_zero``), and for a register read
+                                         (``pilot_done``)
+assembly       ``entry_x``, ``entry_y``  for the four samples of the entry, until
+               in the cycle after a      the next read
+               read (``capture``)
+reorder        ``held_data``, every      the macro of the sample's polarization,
+               cycle                     while ``held_valid``
+equalizer      ``coefficients_4``,       the bank read for the sample
+               every cycle               (``use_bank``, ``bank``)
+feedback FIFO  ``message``, every cycle  while ``message_valid``
+output         ``read_x``, ``read_y``,   skew taps that the 48-cycle window
+               every cycle               selects, all from samples 9 to 63, read
+                                         while ``reading``
+=============  ========================  =========================================
+
+On other cycles their contents reach at most the samples of cycles with
+``valid`` low, in the reorder and the equalizer. No valid sample, count, flag
+or register read depends on those, since each block is transformed on its
+own.
+
+Compatibility with 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 replaces 1.2 at the top with the same ports, pins, pin order and
+outline. With ``scan_en`` and ``scan_mode`` at 0, every functional port of
+2.0 carries in every cycle the value that 1.2 carries for the same inputs,
+``scan_out`` apart. The registers are 1.2's, SWAP_STATUS included, and ID
+reads 0x5458030C in both, because ID [15:8] names the register-level
+function, which is 1.2's. Software therefore cannot tell 2.0 from 1.2, and
+the chip's own revision register tells the two layouts apart. A block still
+leaves every 128 clk_dsp cycles, its latency is 560 cycles and the spread
+is 0.
+
+Two things differ. The chains are stitched again, so ``scan_out`` and the
+chain lengths differ and 1.2's test patterns do not apply to 2.0 (see
+`Test`_). The clock tree is built again, so each clock's mean arrival at the
+registers may move within the insertion bound of 350 ps, and the top's tree
+sees that. The release notes and the integration notes give each clock's
+mean arrival at SS for 1.2 and 2.0, from the release run.
 
 Test
 ----
@@ -663,8 +827,16 @@ scan view and the floorplan check accept this flop outside the chains only
 because the list of used spares (``eco/swapdone/used_spares.txt``) names it
 with its reason, and they miss on any other non-scan functional flop.
 
-Spare cells (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.0 is stitched again from its own placement, with 8 chains in the
+same domains as before. Every functional flop is a scan flop on a chain, the
+swap-done flag included, which is an ordinary flop of ``regs_dsp`` in 2.0.
+The 1.2 test cost above is therefore gone, and the list of used spares is not
+used. The clk_dsp chains hold one flop more in all than in 1.2, and the
+order of flops along every chain is new, so ``scan_out`` differs from 1.2 and 1.2's
+test patterns do not apply. :doc:`interface` gives the chain lengths.
+
+Spare cells (releases 1.1 and 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 places spare cells for later metal-only ECOs, about 1% of the
 standard-cell area, in small groups in every band of the strip. The mix
@@ -684,6 +856,20 @@ The spare flops are outside the scan chains. They hold no state that a test
 needs, and a flop with a tied clock cannot shift. The scan view and the
 floorplan check therefore count the spare flops apart from the scan flops, and
 every scan flop must still be on a chain.
+
+Release 2.0 carries the scheme over into its new placement. The same spare
+script places the groups after global placement, stitching and electrical
+repair, and detailed placement then legalizes them with the rest. Besides
+the groups in every band, extra groups go beside the logic named in
+``lowpower/spare_near.txt``: four beside the register block (``u_regs``) and
+four beside the bank state (``u_feedback.u_banks``), because the 1.1 and 1.2
+changes landed there. They are spread 4 um apart around the mean x of that
+logic's cells. In 2.0 the flow placed 59 groups of 13 cells, 767 spare cells
+of 80.0 um2, which is 1.18% of the 6,753.4 um2 of standard cells before them
+(the 2.0 flow in build/lowpower/flow, run RUN-NAME). Both sets of extra
+groups fell in the forward-transform band, around x = 112.2 um and 120.8 um,
+where the register block and the bank state are placed, so that band holds
+17 groups. The 59 spare flops of 2.0 are outside the chains.
 
 Testbench
 ~~~~~~~~~
@@ -766,6 +952,10 @@ expect bit 7 set in ``apb``, ``feedback``, ``overflow``, ``polarity``,
 of ID expect release 0x03, and its read of SWAP_STATUS after rst_dsp_n now
 includes bit 7.
 
+Release 2.0 changes no function, so it is checked by the 1.2 bench, model
+and cases unchanged, eighteen cases in the same twelve runs, on 2.0's RTL and
+netlists.
+
 The framer driver acts three eighths of a clk_half period after each clk_half
 edge and never at a falling clk_dsp edge. When the driver woke at that
 instant, Verilator 5.046 dropped the falling clk_dsp event four times in the
@@ -799,6 +989,19 @@ zero-delay simulation, of the RTL or of a netlist, gives the same outputs for
 any clock waveform, stopped clocks included. With delays the change shows
 only as a half-cycle path to the write pins, a matter for static timing.
 With the write clocks of every 64-entry line inverted, all twelve runs pass.
+
+In 2.0 two more kinds of mutant are unobservable, both on clock gates.
+
+*A macro's gate held open* (its test enable stuck at 1 or inverted in
+``macro_clock_gate.sv``). In the functional mode the macro is then clocked
+on every cycle, as in 1.2, and stores and returns the same data on every
+access. Only the read
+data of idle cycles changes, which no port sees (see `Idle read cycles`_).
+
+*The assembly's entry gate held open* (``test_enable`` of ``u_entry_gate``
+stuck at 1). The entry registers then load on every cycle. Between two reads
+the read port gets no clock edge and its data still holds the last entry
+read, so they load the same value again.
 
 Floorplan
 ---------
@@ -864,6 +1067,11 @@ with the same limits. Besides the checks above, it holds the 1.1 layout to the
 1.0 database: the ports, pins and pin order, the outline, the place of every
 1.0 cell and the clock tree must stay as they were, apart from the new sinks
 and the listed exceptions.
+
+Release 2.0 is signed off on a configuration of its own (``txdsp-lowpower``)
+with the same limits and a goal on the power at the workload. It is laid out
+again inside, so it is held to the 1.2 database only in its ports, pins, pin
+order and outline.
 
 Unit interfaces
 ---------------

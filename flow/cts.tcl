@@ -13,8 +13,11 @@ set_wire_rc -signal -layer M3
 # SRAM clock pins
 # The tree builder gives macros a tree of their own, which clocks them well
 # ahead of the flops that read them. Their pins are taken off before the tree
-# and hung on a leaf of the register tree after it.
+# and hung on a leaf of the register tree after it. A pin behind its own
+# clock gate stays on the gate, and the gate's clock input is taken off and
+# hung instead.
 set sram_clock_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $macros [[$inst getMaster] getName]] < 0} {
     continue
@@ -23,11 +26,21 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
       continue
     }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend sram_gates [list $iterm [$driver getInst] [[$gate_clock getNet] getName]]
+      $gate_clock disconnect
+      continue
+    }
     lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }
 }
 puts "SRAM clock pins taken off: [llength $sram_clock_pins]"
+if {[llength $sram_gates] > 0} {
+  puts "SRAM clock gates taken off: [llength $sram_gates]"
+}
 
 # Trees
 # SLVT buffers keep the insertion of the long clk_dsp tree within 350 ps at
@@ -120,8 +133,66 @@ dict for {key iterms} $sram_groups {
   }
   puts [format "%s (%s) beside %s, %.1f um away" $macro $clock [$nearest getName] [expr {$nearest_distance / 1000.0}]]
 }
+
+# SRAM clock gates back on the register tree
+# Each gate takes the place of a leaf buffer: it moves to its pin and hangs
+# on the input net of the nearest register leaf.
+foreach entry $sram_gates {
+  lassign $entry iterm gate clock
+  if {![dict exists $leaves_by_clock $clock]} {
+    dict set leaves_by_clock $clock [clock_leaves $clock]
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set nearest_distance 1e18
+  foreach leaf [dict get $leaves_by_clock $clock] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
+  puts [format "%s (%s) gate %s beside %s, %.1f um away" [[$iterm getInst] getName] $clock [$gate getName] \
+    [$nearest getName] [expr {$nearest_distance / 1000.0}]]
+}
 detailed_placement
 estimate_parasitics -placement
+
+# SRAM clock pins and their drivers
+# Each gated pin must be driven by its own gate, at the pin, and each other
+# pin by its leaf buffer on the register tree.
+if {[llength $sram_gates] > 0} {
+  set table [open $::env(FLOW_DIR)/reports/cts_sram_clocks.txt w]
+  puts $table "macro pin driver cell distance_um"
+  set misses 0
+  foreach entry [concat $sram_gates $sram_clock_pins] {
+    set iterm [lindex $entry 0]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    set cell [[$driver getMaster] getName]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / 1000.0}]
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts $table [format "%s %s %s %.1f" $pin [$driver getName] $cell $distance]
+    if {[lsearch -exact $sram_gates $entry] >= 0} {
+      if {$driver ne [lindex $entry 1]} {
+        puts "MISS $pin is not driven by its gate [[lindex $entry 1] getName]"
+        incr misses
+      }
+    } elseif {![string match clkbuf_sram_* [$driver getName]]} {
+      puts "MISS $pin is not driven by a register-tree leaf"
+      incr misses
+    }
+  }
+  close $table
+  if {$misses > 0} {
+    error "SRAM clock pins: $misses misses"
+  }
+  puts "SRAM clock pins: [llength $sram_gates] on their own gates, [llength $sram_clock_pins] on register-tree leaves"
+}
 
 # Port budgets follow the tree from here on.
 set ::clock_tree_built 1

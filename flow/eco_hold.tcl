@@ -54,6 +54,43 @@ foreach miss $misses {
   puts [format "delay cell at %s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
 }
 
+# Loads grouped for the delay cells, one group a cell. A build may name a
+# settings file (HOLD_ECO_SETTINGS) that sets hold_net_margin. Each delay
+# cell's net is then routed again with its other loads, and a load that the
+# new wire can cost some picoseconds of hold (run lowpower-1: 9.2 ps before
+# the ECO, 5.5 after) goes behind the same delay cell when its hold slack is
+# within that margin and its setup slack allows.
+set groups {}
+if {[info exists ::env(HOLD_ECO_SETTINGS)]} {
+  source $::env(HOLD_ECO_SETTINGS)
+  set taken {}
+  foreach pin $endpoints {
+    if {[lsearch -exact $taken [get_full_name $pin]] >= 0} {
+      continue
+    }
+    set group {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+      set name [get_full_name $load]
+      if {[lsearch -exact $taken $name] >= 0} {
+        continue
+      }
+      if {$name eq [get_full_name $pin] || ([get_property $load slack_min] < $hold_net_margin \
+            && [get_property $load slack_max] >= $setup_reserve)} {
+        lappend group $load
+        lappend taken $name
+      }
+    }
+    if {[llength $group] > 1} {
+      puts "delay cell at [get_full_name $pin] shared with [expr {[llength $group] - 1}] loads of its net"
+    }
+    lappend groups $group
+  }
+} else {
+  foreach pin $endpoints {
+    lappend groups [list $pin]
+  }
+}
+
 # Edits inside an incremental routing session. The routed cells are locked
 # while the new ones are legalized, so that no existing wire goes stale.
 set block [ord::get_db_block]
@@ -66,12 +103,16 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set count 0
-foreach pin $endpoints {
-  set db_pin [sta::sta_to_db_pin $pin]
+foreach group $groups {
+  set db_pin [sta::sta_to_db_pin [lindex $group 0]]
   set old_net [$db_pin getNet]
   lassign [$db_pin getAvgXY] found x y
   incr count
-  insert_buffer -buffer_cell $delay_cell -load_pins [list [get_full_name $pin]] \
+  set names {}
+  foreach pin $group {
+    lappend names [get_full_name $pin]
+  }
+  insert_buffer -buffer_cell $delay_cell -load_pins $names \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name eco_hold_$count -net_name eco_hold_net_$count
   if {[$old_net getWire] ne "NULL"} {

@@ -2,8 +2,9 @@
 
 FLOW_DIR ?= build/flow
 NUM_THREADS ?= 8
-TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON ?= design.json
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 export FLOW_DIR NUM_THREADS TOP
@@ -63,7 +64,7 @@ $(FLOW_DIR)/lib/asap7sc7p5t_%.lib:
 
 # 1. Synthesis
 $(FLOW_DIR)/1_synth.sha256: FORCE
-	$(call hash_inputs,design.json $(DESIGN_FILES) flow/synth.tcl)
+	$(call hash_inputs,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl)
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256 | $(FLOW_LIBS)
 	$(call run_step,1_synth,SYNTH_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
@@ -98,14 +99,21 @@ $(FLOW_DIR)/5_scan.sha256: $(FLOW_DIR)/4_pdn.odb FORCE
 $(FLOW_DIR)/5_scan.odb: $(FLOW_DIR)/5_scan.sha256
 	$(call run_step,5_scan,$(OPENROAD_PYTHON) flow/scan.py swap)
 
-# 6. Global placement, chains stitched by location, and electrical repair
+# 6. Global placement, chains stitched by location, and electrical repair.
+# A build that names a spare script places spare groups after the repair,
+# off the chains, for detailed placement to legalize, with the extra groups
+# that SPARE_NEAR lists beside named logic.
+FLOW_SPARES ?=
+SPARE_NEAR ?=
+
 $(FLOW_DIR)/6_place.sha256: $(FLOW_DIR)/5_scan.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb constraints/func.sdc flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb constraints/func.sdc flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha256 | $(FLOW_LIBS)
 	$(call run_step,6_1_global_place,$(OPENROAD) flow/global_place.tcl)
 	$(call run_step,6_2_stitch,$(OPENROAD_PYTHON) flow/scan.py stitch)
 	$(call run_step,6_3_repair_design,$(OPENROAD) flow/repair_design.tcl)
+	$(if $(FLOW_SPARES),$(call run_step,6_4_spares,SPARE_NEAR="$(SPARE_NEAR)" $(OPENROAD_PYTHON) $(FLOW_SPARES) $@ $(FLOW_DIR)/logs/2_floorplan.log $@ $(FLOW_DIR)/records))
 
 # 7. Detailed placement and timing repair at both corners
 $(FLOW_DIR)/7_detail.sha256: $(FLOW_DIR)/6_place.odb FORCE
@@ -139,13 +147,16 @@ $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_drt,$(OPENROAD) flow/detail_route.tcl)
 	@grep "Number of violations" $(FLOW_DIR)/logs/10_drt.log | tail -n 1
 
-# 10b. Hold ECO on the routed database
+# 10b. Hold ECO on the routed database, with the settings file that a build
+# may name
+HOLD_ECO_SETTINGS ?=
+
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/10_drt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS))
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
-	$(call run_step,10_eco,$(OPENROAD) flow/eco_hold.tcl)
+	$(call run_step,10_eco,$(if $(HOLD_ECO_SETTINGS),HOLD_ECO_SETTINGS=$(HOLD_ECO_SETTINGS) )$(OPENROAD) flow/eco_hold.tcl)
 	@grep -E "delay cells inserted|Number of violations" $(FLOW_DIR)/logs/10_eco.log | tail -n 2
 
 # 11. Filler cells, extraction and the final timing

@@ -49,6 +49,13 @@ proc read_constraints {{sdc constraints/func.sdc}} {
 
 proc check_constraints {} {
   tee -variable log {check_setup -verbose -unconstrained_endpoints -no_clock -loops}
+
+  # Spare flops have their clock tied low, so they are unclocked on purpose.
+  # Their pins are dropped from the list, and the warning with them if they
+  # are all that it names.
+  set spares [regexp -all -line -inline {^\s*spare_\d+_\d+_flop\d+/CLK$} $log]
+  regsub -all -line {^\s*spare_\d+_\d+_flop\d+/CLK\n?} $log {} log
+  regsub -line "^Warning: There are [llength $spares] unclocked register/latch pins\\.\n?" $log {} log
   if {[string trim $log] ne ""} {
     error "constraints: $log"
   }

@@ -37,7 +37,9 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-function eco-function swapdone-function flow-ci ci-early floorplan-check
+# CI takes the function checks of 2.0 and its flow to placement. The released
+# releases' function checks run in their sign-off targets and the release run.
+CI_STEPS := lowpower-function lowpower-place lowpower-early lowpower-placed-check
 
 ci:
 	@passed=0; failed=0; \

@@ -53,6 +53,28 @@ if not bands:
 core = block.getCoreArea()
 width = sum(end - start for name, start, end in bands)
 counts = [max(2, round(groups * (end - start) / width)) for name, start, end in bands]
+places = [[(start + (index + 0.5) * (end - start) / count, index) for index in range(count)]
+          for (name, start, end), count in zip(bands, counts)]
+
+# Extra groups beside named logic, where later changes are most likely:
+# each line of the SPARE_NEAR file gives an instance-name prefix and a count.
+# They are spread 4 um apart around the mean x of that logic's cells.
+near_file = os.environ.get("SPARE_NEAR", "")
+for line in open(near_file).read().splitlines() if near_file else []:
+    if not line.strip() or line.startswith("#"):
+        continue
+    prefix, number = line.split()
+    xs = [inst.getLocation()[0] / microns for inst in block.getInsts() if inst.getName().startswith(prefix)]
+    if not xs:
+        sys.exit(f"SPARES ERROR: no cell named {prefix}*")
+    centre = sum(xs) / len(xs)
+    band = next((position for position, (name, start, end) in enumerate(bands) if start <= centre <= end), None)
+    if band is None:
+        sys.exit(f"SPARES ERROR: {prefix}* lies at x {centre:.1f} um, in no band")
+    for offset in range(int(number)):
+        places[band].append((centre + 4.0 * (offset - (int(number) - 1) / 2), len(places[band])))
+    counts[band] = len(places[band])
+    print(f"spare groups near {prefix}: {number} at x {centre:.1f} um in band {bands[band][0]}")
 
 # Macros with their halos, which no group may sit on
 macros = []
@@ -83,8 +105,8 @@ report = []
 vss = block.findNet("VSS")
 vdd = block.findNet("VDD")
 for band, ((name, start, end), count) in enumerate(zip(bands, counts)):
-    for index in range(count):
-        x = int((start + (index + 0.5) * (end - start) / count) * microns)
+    for place_x, index in places[band]:
+        x = int(place_x * microns)
         y = int(core.yMin() + HEIGHTS[index % len(HEIGHTS)] * core.dy())
         x, y = spot(x, y)
         prefix = f"spare_{band}_{index}"

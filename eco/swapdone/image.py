@@ -1,4 +1,4 @@
-# Layout picture of the 1.2 routed DEF, with the used spare cells marked
+# Layout picture of a routed DEF, with the used spare cells (or the cells of another list) marked
 import os
 import sys
 
@@ -14,6 +14,7 @@ MARKS = {"used": (1001, 0xff2020)}
 MARK_UM = 1.2
 
 definition, record_dir, picture = sys.argv[1:4]
+marked = sys.argv[4] if len(sys.argv) > 4 else os.path.join(record_dir, "used_spares.txt")
 
 technology = db.Technology()
 technology.load(os.path.join(kit.PLATFORM, "KLayout", "asap7.lyt"))
@@ -37,9 +38,9 @@ layout = view.active_cellview().layout()
 top = layout.top_cell()
 for kind, (number, color) in MARKS.items():
     index = layout.layer(db.LayerInfo(number, 0))
-    lines = open(os.path.join(record_dir, "used_spares.txt")).read().splitlines()[1:]
+    lines = open(marked).read().splitlines()[1:]
     if not lines:
-        sys.exit("IMAGE ERROR: no used spares recorded")
+        sys.exit(f"IMAGE ERROR: no cells to mark in {marked}")
     for line in lines:
         x, y = (float(value) for value in line.split()[-2:])
         top.shapes(index).insert(db.DBox(x - MARK_UM / 2, y - MARK_UM / 2, x + MARK_UM / 2, y + MARK_UM / 2))

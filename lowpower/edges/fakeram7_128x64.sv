@@ -1,0 +1,41 @@
+// Model of fakeram7_128x64 as in macros/, with edge and toggle counts of its port
+`timescale 1ns/1ps
+
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] mem [0:127];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+  macro_port_counter #(
+    .PIN("clk"), .ENABLE("ce_in"),
+    .ADDRESS_BITS(7), .DATA_BITS(64), .MASK_BITS(1), .CONTROL_BITS(1)
+  ) u_clk (
+    .pin_clock(clk),
+    .enable   (ce_in),
+    .address  (addr_in),
+    .data     (wd_in),
+    .mask     (1'b0),
+    .control  (we_in)
+  );
+
+endmodule
