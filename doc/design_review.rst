@@ -362,3 +362,69 @@ work started.
        (``make swapdone-masks``), its net-by-net DEF comparison
        (``make swapdone-nets``), run keep-wires-1, and the 1.2 sign-off's
        timing
+
+The plan of release 2.0 (the 1.2 function laid out again with each idle SRAM
+port's clock gated) was reviewed in the same way before any RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The 1.0 clock-gate wrapper fixes ICGx1_ASAP7_75t_R, and the flow
+       keeps ICG cells dont_use, so nothing sizes it. Into a 25 fF SRAM
+       clock pin it gives about 294 ps of slew at SS against the clock-pin
+       slew bar of 60 ps, and the pin would land far behind the registers.
+     - serious
+     - The SRAM gate has a wrapper of its own around ICGx5_ASAP7_75t_SL,
+       timed into the pin at SS, TT and FF before the RTL was written: pin
+       slew at least 12 ps under the bar at every corner, 6 to 10 ps later
+       than 1.2's leaf buffer at SS.
+     - run gate-budget (``make lowpower-gate-budget``); the sign-off's
+       ``clocks`` and ``electrical`` and the own skew and insertion check on
+       the 2.0 database
+   * - G2
+     - The released tree step takes every SRAM clock pin off its net and
+       hangs it on a new leaf buffer, so a gated pin would leave its gate
+       (``equiv`` fails at the pin) or the gate would drive nothing.
+     - serious
+     - The tree step leaves a pin that is driven by a clock gate on it, and
+       takes the gate's clock input off instead. After the tree the gate
+       moves to its pin and hangs on the input net of the nearest ungated
+       register leaf. The step checks every pin's driver and stops on a
+       miss. With no gate at any pin, 1.0 to 1.2 take the released path.
+     - the tree step's own query; ``make lowpower-macro-clocks`` on the
+       final database; the edge counts on the final netlist
+       (``make edges-netlist gate-edges-netlist``); ``equiv`` and ``rtl`` of
+       txdsp-lowpower; the record rows and rebuilt views of 1.0 to 1.2 in
+       the release run
+   * - G3
+     - A leakage step gains almost nothing: of 1.94 mW of leakage at TT,
+       1.8 mW is in the SRAM views, and a swap by slack would slow the SLVT
+       clock buffers.
+     - minor
+     - No leakage step.
+     - none needed
+   * - G4
+     - CI cannot take a fourth release's function checks and flow within
+       its 20-minute aim.
+     - minor
+     - CI runs 2.0's function checks and its flow to detailed placement.
+       The function checks of 1.0, 1.1 and 1.2 run in their sign-off
+       targets and in the release run.
+     - ``.ci/run`` timed on a fresh clone
+   * - G5
+     - "Drop-in" claimed more than 2.0 keeps: the chains are stitched
+       again, so scan_out and the chain lengths differ and 1.2's patterns
+       do not apply, and the clocks' mean arrival may move.
+     - minor
+     - Equality with 1.2 is claimed on the functional ports with scan_en
+       and scan_mode at 0. The integration notes give each clock's mean
+       arrival at SS for 1.2 and 2.0, and the chain lengths.
+     - the locked bench on 2.0's RTL and netlists; the 2.0 models' port
+       arcs against 1.2's

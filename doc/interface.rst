@@ -67,7 +67,7 @@ so its chain lengths and ``scan_out`` differ, and 1.2's test patterns do not
 apply to it. The chain lengths, in flops, are:
 
 =====  ========  ==========================  ===============================
-chain  clock     1.2 (run release-1.2)       2.0 (run RUN-NAME)
+chain  clock     1.2 (run release-1.2)       2.0 (run lowpower-3)
 =====  ========  ==========================  ===============================
 0      clk_dsp   1,095                       1,097
 1      clk_dsp   1,099                       1,097
@@ -78,8 +78,6 @@ chain  clock     1.2 (run release-1.2)       2.0 (run RUN-NAME)
 6      clk_rx    96                          96
 7      clk_apb   123                         123
 =====  ========  ==========================  ===============================
-
-The 2.0 lengths come from the 2.0 flow in build/lowpower/flow.
 
 Framer port
 ~~~~~~~~~~~

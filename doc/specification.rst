@@ -866,7 +866,7 @@ four beside the bank state (``u_feedback.u_banks``), because the 1.1 and 1.2
 changes landed there. They are spread 4 um apart around the mean x of that
 logic's cells. In 2.0 the flow placed 59 groups of 13 cells, 767 spare cells
 of 80.0 um2, which is 1.18% of the 6,753.4 um2 of standard cells before them
-(the 2.0 flow in build/lowpower/flow, run RUN-NAME). Both sets of extra
+(run lowpower-3). Both sets of extra
 groups fell in the forward-transform band, around x = 112.2 um and 120.8 um,
 where the register block and the bank state are placed, so that band holds
 17 groups. The 59 spare flops of 2.0 are outside the chains.
@@ -1002,6 +1002,15 @@ data of idle cycles changes, which no port sees (see `Idle read cycles`_).
 stuck at 1). The entry registers then load on every cycle. Between two reads
 the read port gets no clock edge and its data still holds the last entry
 read, so they load the same value again.
+
+The bench cannot see either, so the project's edge counts stand in for it.
+Over the workload they count the edges at every SRAM clock pin against its
+port's accesses and the edges at every clock gate's output against the
+enabled edges of its input, on the RTL and on the final netlist, and they
+miss on each of these two mutants written as a patch
+(``lowpower/faults/macro_gate_test_enable.patch`` and
+``unit_gate_test_enable.patch``, ``make edges-faults-test-enable
+gate-edges-faults``, run gate-edges).
 
 Floorplan
 ---------

@@ -54,40 +54,33 @@ foreach miss $misses {
   puts [format "delay cell at %s: hold %.1f ps, setup %.1f ps" $name $hold $setup]
 }
 
-# Loads grouped for the delay cells, one group a cell. A build may name a
-# settings file (HOLD_ECO_SETTINGS) that sets hold_net_margin. Each delay
-# cell's net is then routed again with its other loads, and a load that the
-# new wire can cost some picoseconds of hold (run lowpower-1: 9.2 ps before
-# the ECO, 5.5 after) goes behind the same delay cell when its hold slack is
-# within that margin and its setup slack allows.
+# Pins that get a delay cell each. A build may name a settings file
+# (HOLD_ECO_SETTINGS) that sets hold_net_margin. Each delay cell's net is
+# routed again, and its other loads can lose some picoseconds of hold with
+# the new wire (run lowpower-1: 9.2 ps before the ECO, 5.5 after). Such a
+# load gets a delay cell of its own when its hold slack is within that
+# margin and its setup slack allows. A shared cell drove two loads over the
+# slew limit (run lowpower-2).
 set groups {}
+foreach pin $endpoints {
+  lappend groups [list $pin]
+}
 if {[info exists ::env(HOLD_ECO_SETTINGS)]} {
   source $::env(HOLD_ECO_SETTINGS)
   set taken {}
   foreach pin $endpoints {
-    if {[lsearch -exact $taken [get_full_name $pin]] >= 0} {
-      continue
-    }
-    set group {}
+    lappend taken [get_full_name $pin]
+  }
+  foreach pin $endpoints {
     foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
       set name [get_full_name $load]
-      if {[lsearch -exact $taken $name] >= 0} {
-        continue
-      }
-      if {$name eq [get_full_name $pin] || ([get_property $load slack_min] < $hold_net_margin \
-            && [get_property $load slack_max] >= $setup_reserve)} {
-        lappend group $load
+      if {[lsearch -exact $taken $name] < 0 && [get_property $load slack_min] < $hold_net_margin
+          && [get_property $load slack_max] >= $setup_reserve} {
+        lappend groups [list $load]
         lappend taken $name
+        puts [format "delay cell at %s, beside %s: hold %.1f ps" $name [get_full_name $pin] [get_property $load slack_min]]
       }
     }
-    if {[llength $group] > 1} {
-      puts "delay cell at [get_full_name $pin] shared with [expr {[llength $group] - 1}] loads of its net"
-    }
-    lappend groups $group
-  }
-} else {
-  foreach pin $endpoints {
-    lappend groups [list $pin]
   }
 }
 

@@ -54,7 +54,10 @@ endef
 edges-rtl: $(EDGES_RTL_DIR)/run.log $(EDGES_TABLE) lowpower/edges/check.py
 	python3 lowpower/edges/check.py $(EDGES_TABLE) $<
 
-$(EDGES_RTL_DIR)/run.log: $(EDGES_SOURCE)/patched.sha256 $(EDGES_BENCH_SRC)/patched.sha256 $(EDGES_MODEL_INPUTS)
+# The RTL files are prerequisites too, so that a fault planted in the
+# patched copy reruns the workload.
+$(EDGES_RTL_DIR)/run.log: $(EDGES_SOURCE)/patched.sha256 $(wildcard $(EDGES_SOURCE)/rtl/*.sv) \
+    $(EDGES_BENCH_SRC)/patched.sha256 $(EDGES_MODEL_INPUTS)
 	$(call edges_simulate,$(EDGES_RTL_DIR),$$(ls $(EDGES_SOURCE)/rtl/*_pkg.sv) $$(ls $(EDGES_SOURCE)/rtl/*.sv | grep -v _pkg.sv))
 
 # Netlist of a final database, as write_verilog gives it
@@ -97,7 +100,7 @@ edges-faults: $(EDGES_FAULT_SRC)/patched.sha256
 	@grep "^edges: " $(EDGES_DIR)/faults/edges-rtl.log
 	@echo "edges-faults: the check missed on the tied enable, and on nothing else"
 
-# A 2.0 RTL and its fault copy $(1), made by applying lowpower/faults/$(1).patch
+# Copy of the 2.0 RTL with one of lowpower/faults/*.patch applied
 EDGES_FAULTS_DIR := $(EDGES_DIR)/faults
 
 $(EDGES_FAULTS_DIR)/%/src/patched.sha256: build/lowpower/src/patched.sha256 lowpower/faults/%.patch

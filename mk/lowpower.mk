@@ -26,7 +26,7 @@ LP_FLOW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LP_FLOW_DIR) DESIGN_JSON=
 .PHONY: lowpower-source lowpower-flow lowpower-place lowpower-early lowpower-floorplan-check lowpower-placed-check lowpower-views \
   lowpower-views-update lowpower-views-check lowpower-views-check-faults lowpower-checks lowpower-checks-faults \
   lowpower-signoff lowpower-signoff-run lowpower-function lowpower-image \
-  lowpower-macro-clocks lowpower-gate-budget
+  lowpower-macro-clocks lowpower-gate-budget lowpower-own-faults
 
 # The 1.2 patched copy's RTL with the 2.0 patch on top. The bench, model and
 # cases stay 1.2's, read from the 1.2 copy.
@@ -96,11 +96,19 @@ lowpower-checks-faults: lowpower-source
 	  CHECK_FAULT_DIR=build/checks-faults-$(LP)
 
 # The whole sign-off of 2.0: its database and views, the command, the
-# project's checks, the read-back of the views and the edge count on the
-# final netlist
+# project's checks, the read-back of the views, the SRAM clock pins' drivers,
+# the edge counts on the RTL and the final netlist, and the gate and setup
+# reports
+LP_OWN_CHECKS := lowpower-floorplan-check lowpower-checks lowpower-views-check lowpower-macro-clocks \
+  edges-rtl gate-edges-rtl edges-netlist gate-edges-netlist lowpower-reports
+
 lowpower-signoff: lowpower-flow
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) lowpower-views NUM_THREADS=4
-	$(MAKE) --no-print-directory -k lowpower-signoff-run lowpower-floorplan-check lowpower-checks lowpower-views-check
+	$(MAKE) --no-print-directory -k lowpower-signoff-run $(LP_OWN_CHECKS)
+
+# The damaged-input runs of the checks that 2.0 adds
+lowpower-own-faults:
+	$(MAKE) --no-print-directory -k edges-faults edges-faults-test-enable gate-edges-faults lowpower-reports-faults
 
 lowpower-signoff-run: lowpower-source
 	$(LP_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp-$(LP)

@@ -54,7 +54,7 @@ lowpower-clock-gates: $(GATE_SESSIONS)
 
 # Setup at SS in func mode, the previous release's database against the new one
 COMPARE_OLD_ODB ?= build/eco/swapdone/final.odb
-COMPARE_OLD_SPEF ?= build/signoff/txdsp-swapdone/parasitics/SS.spef
+COMPARE_OLD_SPEF ?= build/eco/swapdone/final.spef
 COMPARE_NEW_ODB ?= build/lowpower/flow/final.odb
 COMPARE_NEW_SPEF ?= build/signoff/txdsp-lowpower/parasitics/SS.spef
 COMPARE_OLD_SDC ?= constraints/func.sdc

@@ -56,3 +56,4 @@ release-2.0: release-lowpower-flow release-swapdone-flow
 	$(MAKE) --no-print-directory lowpower-signoff $(RELEASE_FLAGS) $(RELEASE_GIVEN_1_2)
 	$(MAKE) --no-print-directory lowpower-checks-faults $(RELEASE_GIVEN_1_2)
 	$(MAKE) --no-print-directory lowpower-views-check-faults $(RELEASE_GIVEN_1_2)
+	$(MAKE) --no-print-directory lowpower-own-faults $(RELEASE_GIVEN_1_2)

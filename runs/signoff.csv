@@ -15,6 +15,22 @@ txdsp,setup_slack_ns,0.034544
 txdsp,synth_cells,50507
 txdsp,timed_endpoints,26111
 txdsp,wire_length_um,245900
+txdsp-lowpower,bench_block_cycles,128
+txdsp-lowpower,bench_latency_cycles,560
+txdsp-lowpower,bench_latency_spread_cycles,0
+txdsp-lowpower,cell_area_um2,7150.5
+txdsp-lowpower,core_area_um2,18736.8
+txdsp-lowpower,die_area_um2,20288.6
+txdsp-lowpower,excepted_endpoints,2644
+txdsp-lowpower,exceptions,34
+txdsp-lowpower,hold_slack_ns,0.008049
+txdsp-lowpower,max_delays_ns,14.16
+txdsp-lowpower,period_ns,0.96
+txdsp-lowpower,power_mw,104.149
+txdsp-lowpower,setup_slack_ns,0.0254
+txdsp-lowpower,synth_cells,50948
+txdsp-lowpower,timed_endpoints,26181
+txdsp-lowpower,wire_length_um,245627
 txdsp-polarity,bench_block_cycles,128
 txdsp-polarity,bench_latency_cycles,560
 txdsp-polarity,bench_latency_spread_cycles,0
