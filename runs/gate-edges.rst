@@ -1,5 +1,5 @@
 gate-edges: an edge count at every clock-gate cell, and two test-enable faults
-=============================================================================
+==============================================================================
 
 The mutant draw of the function sign-off on 2.0's RTL left two survivors
 that sit on a clock gate's SE pin. In one, SE of the assembly's entry gate

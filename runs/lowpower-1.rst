@@ -29,16 +29,16 @@ The tree step logged::
 Each gate sat 2.2 to 3.7 um from its pin after legalization. Global route
 had no overflow, and detailed route ended with 0 violations.
 
-======================================  =============  =============
+======================================  ==============  ==============
 flow stage report (slow max, fast min)  1.2 (1.0 flow)  lowpower-1
-======================================  =============  =============
+======================================  ==============  ==============
 placement, clk_dsp setup                +20.2 ps        +22.2 ps
 tree, clk_dsp setup                     +15.3 ps        +10.3 ps
 tree, dsp+half spread at SS             54.0 ps         61.5 ps
 global route, clk_dsp setup             +10.4 ps        +9.0 ps
 final, clk_dsp setup                    +34.5 ps        +25.4 ps
 final, worst hold at FF                 +8.0 ps         +5.5 ps
-======================================  =============  =============
+======================================  ==============  ==============
 
 The sign-off
 ------------

@@ -209,3 +209,69 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,096
      - 51,950
      - :doc:`release-1.2`
+   * - gate-budget
+     - 12
+     - the SRAM clock gate timed into its pin from the kit's Liberty at SS, TT and FF: ICGx5_ASAP7_75t_SL chosen
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`gate-budget`
+   * - measure-1.2
+     - 12
+     - duty of every SRAM port on the 1.2 RTL and 1.2's power by group: ideal 106.20 mW against 138.45 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`measure-1.2`
+   * - lowpower-1
+     - 12
+     - first 2.0 flow and sign-off: all checks passed but rebuilt and record (nothing committed yet); hold +5.5 ps under the +8.0 ps target
+     - +25.4
+     - 0
+     - +5.5 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,530
+     - :doc:`lowpower-1`
+   * - lowpower-2
+     - 12
+     - 2.0 hold ECO with a shared delay cell: slew 0.348 ns at SS over the limit, run stopped
+     - +25.4
+     - 0
+     - 
+     - 0
+     - 0
+     - 
+     - 
+     - :doc:`lowpower-2`
+   * - lowpower-3
+     - 12
+     - 2.0 with a delay cell for each load at risk: SIGNOFF PASS txdsp-lowpower, 104.15 mW, record rows written
+     - +25.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,531
+     - :doc:`lowpower-3`
+   * - gate-edges
+     - 12
+     - edge counts at every SRAM clock pin and clock gate on the 2.0 RTL and netlist, and on the two surviving gate mutants as patches
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`gate-edges`
