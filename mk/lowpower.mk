@@ -62,11 +62,12 @@ lowpower-place: lowpower-source
 lowpower-early: lowpower-place
 	$(LP_SIGNOFF) --early $(LP_FLOW_DIR)/7_detail.odb
 
+# The floorplan check reads the synthesized units of its FLOW_DIR.
 lowpower-floorplan-check:
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(LP_FLOW_DIR)/final.odb
+	FLOW_DIR=$(LP_FLOW_DIR) $(OPENROAD_PYTHON) flow/check_floorplan.py $(LP_FLOW_DIR)/final.odb
 
 lowpower-placed-check: lowpower-place
-	$(OPENROAD_PYTHON) flow/check_floorplan.py $(LP_FLOW_DIR)/7_detail.odb
+	FLOW_DIR=$(LP_FLOW_DIR) $(OPENROAD_PYTHON) flow/check_floorplan.py $(LP_FLOW_DIR)/7_detail.odb
 
 # Hand-off views, built by the 1.0 view rules in the 2.0 folder
 LP_VIEW_MAKE = $(LP_FLOW_MAKE) VIEWS_DIR=$(LP_FLOW_DIR)/views
@@ -93,7 +94,7 @@ lowpower-checks: lowpower-source
 
 lowpower-checks-faults: lowpower-source
 	$(MAKE) --no-print-directory checks-faults $(LP_CHECK_ARGS) CHECK_PLACED_ODB=$(LP_FLOW_DIR)/7_detail.odb \
-	  CHECK_FAULT_DIR=build/checks-faults-$(LP)
+	  CHECK_FAULT_DIR=build/checks-faults-$(LP) FLOW_DIR=$(LP_FLOW_DIR)
 
 # The whole sign-off of 2.0: its database and views, the command, the
 # project's checks, the read-back of the views, the SRAM clock pins' drivers,
