@@ -177,7 +177,10 @@ eco-checks-faults: eco-source
 # project's checks and the read-back of the views
 eco-signoff: eco-flow
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) eco-views NUM_THREADS=4
-	$(MAKE) --no-print-directory -k eco-signoff-run eco-floorplan-check eco-checks eco-views-check
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k eco-floorplan-check eco-checks eco-views-check || status=1; \
+	exit $$status
 
 eco-signoff-run: eco-source
 	$(ECO_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp-$(ECO)

@@ -105,7 +105,10 @@ LP_OWN_CHECKS := lowpower-floorplan-check lowpower-checks lowpower-views-check l
 
 lowpower-signoff: lowpower-flow
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) lowpower-views NUM_THREADS=4
-	$(MAKE) --no-print-directory -k lowpower-signoff-run $(LP_OWN_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory lowpower-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(LP_OWN_CHECKS) || status=1; \
+	exit $$status
 
 # The damaged-input runs of the checks that 2.0 adds
 lowpower-own-faults:

@@ -10,14 +10,19 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # The finished layout and its hand-off views, every check on them, the
 # project's own checks and the read-back of the views. With -k each runs
-# even when another fails, and the target fails if any did. The whole run
+# even when another fails, and the target fails if any did. The own checks
+# start after the sign-off command, whose parasitics they read: under a
+# parallel make they had started beside it (run release-2.0-a). The whole run
 # compares the committed views with the rebuilt ones, so the views are built
 # first, three corners side by side.
 VIEW_JOBS ?= 3
 
 signoff: flow
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) views NUM_THREADS=4
-	$(MAKE) --no-print-directory -k signoff-run floorplan-check checks views-check
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k floorplan-check checks views-check || status=1; \
+	exit $$status
 
 signoff-run:
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp

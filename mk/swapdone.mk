@@ -202,7 +202,10 @@ swapdone-floorplan-check:
 # project's checks and the read-back of the views
 swapdone-signoff: swapdone-flow swapdone-masks swapdone-nets
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) swapdone-views NUM_THREADS=4
-	$(MAKE) --no-print-directory -k swapdone-signoff-run swapdone-floorplan-check swapdone-checks swapdone-views-check
+	@status=0; \
+	$(MAKE) --no-print-directory swapdone-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k swapdone-floorplan-check swapdone-checks swapdone-views-check || status=1; \
+	exit $$status
 
 swapdone-signoff-run: swapdone-source
 	$(SD_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp-$(SD)
