@@ -7,6 +7,41 @@ Every figure below names the run that made it. Runs are listed in the run
 table of ``runs/``, and the release's run is release-1.0, made from commit
 6187299.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 function laid out again with each idle SRAM port's
+clock gated (:doc:`release_notes`). Its figures are from run release-2.0-a,
+made from commit 8d31543, whose sign-off commands passed for 1.0, 1.1, 1.2
+and 2.0 together. For the top level:
+
+* The ports, pins, pin layers, pin order and outline are those of 1.2, held
+  by the sign-off's ``frozen`` check against the 1.2 database. The inside of
+  the abstract is new (``lowpower/views/txdsp.lef``), since every cell is
+  placed again.
+* Registers, ID and SWAP_STATUS are those of 1.2, and with ``scan_en`` and
+  ``scan_mode`` at 0 every functional port carries what 1.2 carries in every
+  cycle. Software sees no difference. The chip's own revision register tells
+  the layouts apart.
+* The timing models are new (``lowpower/views/``). Port arcs moved by up to
+  135 ps against 1.2's, both ways, so the top is timed again with them.
+* Each clock's mean arrival at the registers at SS is 247.6 ps for clk_dsp
+  (1.2: 247.7), 243.6 ps for clk_half (234.0), 137.9 ps for clk_rx (132.9)
+  and 217.9 ps for clk_apb (230.4). A top whose tree was balanced to 1.2's
+  arrivals moves by those differences.
+* Scan: eight chains as before, every functional flop on one, the swap-done
+  flag included, with 1,097, 1,097, 1,097, 1,097, 1,098, 381, 96 and 123
+  flops (``txdsp_chains.txt`` of the views). ``scan_out`` differs and 1.2's
+  patterns do not apply. Shift clocks every SRAM, as before.
+* Power at the workload is 104.15 mW at TT, against 138.45 mW for 1.2, so
+  the supply grid of the top carries less. The block's static drop was 2.84%
+  with 3 mW in every SRAM.
+* 767 spare cells in 59 groups are placed for later metal-only changes,
+  with eight groups beside the register block and the bank state.
+
+``make lowpower-views`` writes the 2.0 views into
+``build/lowpower/flow/views/``.
+
 Release 1.2
 -----------
 

@@ -1,6 +1,159 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the function of 1.2 implemented again from RTL to GDS at
+lower power, a drop-in replacement for the 1.2 top with the same ports,
+pins, pin order and outline. Releases 1.0, 1.1 and 1.2 stay buildable and
+signed off from the same checkout, and ``make -j4 release`` signs off all
+four in one run. Run release-2.0-a, from commit 8d31543, gave SIGNOFF PASS
+for all four configurations but exited 2, since 2.0's reports raced its
+sign-off command and its damaged-input runs did not start
+(``runs/release-2.0-a.rst``). The release run was started again from a fresh
+clone at 3e98f30 (run release-2.0). The figures below are release-2.0-a's.
+
+The change
+~~~~~~~~~~
+
+Up to 1.2 every SRAM clock pin toggled on every cycle of its clock, and the
+kit's SRAM views charge 1.345 pJ on each edge of a clock pin whether or not
+the port is enabled. In 2.0 each SRAM wrapper drives each of its macro's
+clock pins through a clock gate of its own (``macro_clock_gate``, around
+ICGx5_ASAP7_75t_SL), enabled by the port's access enable (``ce``, ``wen`` or
+``ren``), with ``scan_en`` as the test enable. 17 of the 25 pins are gated.
+The eight pins of the transform delay lines are not, since those ports are
+accessed on every cycle. :doc:`specification` lists every pin with its
+reason (SRAM clock gates (release 2.0)). The RTL is 1.2's with one patch,
+``lowpower/rtl.patch``, and nothing else of the function changed. The
+gate's size comes from the kit's Liberty, timed into the 25 fF pin before
+the RTL was written (run gate-budget): the 1.0 wrapper's ICGx1 would give
+about 294 ps of slew at the pin at SS.
+
+The 1.0 flow lays the block out again in its own folder. The floorplan,
+bands, macro places and power grid are 1.0's, unchanged, since no report
+called for a change. Three options of the shared scripts, which the earlier
+releases leave unset, make the difference:
+
+- The tree step keeps a gated pin on its gate, moves the gate to the pin and
+  hangs the gate's clock input on the input net of the nearest ungated
+  register leaf, in the place of the leaf buffer that 1.0 to 1.2 put there.
+  The step checks every SRAM clock pin's driver and stops on a miss, and
+  ``make lowpower-macro-clocks`` checks the final database the same way.
+  Each gate sits 2 to 4 um from its pin.
+- The 1.1 spare scheme runs in the flow after global placement and repair,
+  with four extra groups beside the register block and four beside the
+  bank state: 59 groups, 767 cells, off the chains.
+- The hold ECO gives each other load of a delay cell's net that is within
+  14 ps of hold a delay cell of its own, since the rerouted net took 3.7 ps
+  of hold from one such load in run lowpower-1.
+
+Power
+~~~~~
+
+Each port's duty was measured on the 1.2 RTL over the sign-off's workload
+(6,496 ns) before the RTL was changed (run measure-1.2):
+
+==========================================  =========  ========  ========
+SRAM port                                   clock      duty      gated
+==========================================  =========  ========  ========
+pilot RAM                                   clk_half   5.0%      yes
+assembly X and Y, write                     clk_half   30.3%     yes
+assembly X and Y, read                      clk_dsp    15.1%     yes
+reorder 0 and 1, write and read             clk_dsp    30.3%     yes
+coefficient bank 0                          clk_dsp    62.4%     yes
+coefficient bank 1                          clk_dsp    0%        yes
+feedback FIFO, write                        clk_rx     10.1%     yes
+feedback FIFO, read                         clk_dsp    7.6%      yes
+output X and Y, write                       clk_dsp    30.3%     yes
+output X and Y, read                        clk_dsp    26.0%     yes
+fft and ifft delay lines (8 pins)           clk_dsp    100%      no
+==========================================  =========  ========  ========
+
+The idle edges of the 17 gated pins cost 32.25 mW in 1.2, so the ideal, 1.2
+with every idle edge removed, is 106.20 mW. Release 2.0 draws 104.15 mW at
+the workload, 34.30 mW (24.8%) less than 1.2 and 2.05 mW under the ideal
+(run release-2.0-a, TT):
+
+============================  ==========  ==========
+group (mW)                    1.2         2.0
+============================  ==========  ==========
+SRAMs                         109.08      76.81
+clock network                 7.81        7.52
+registers                     10.48       9.89
+logic                         11.08       9.93
+total                         138.45      104.15
+of which leakage              1.94        1.94
+============================  ==========  ==========
+
+The SRAMs come within 0.02 mW of their ideal (76.83 mW). The rest of the
+block draws 2.0 mW less than in 1.2, from its new placement and tree; the
+gates themselves are included. The quiet-input and register-gating steps of
+the plan were not taken: the sign-off charges the SRAM views' input energy
+only on the single-bit pins, so holding address and data on idle cycles
+would save about 0.1 mW of net switching. The largest register groups are
+in the transforms and the equalizer (2.6 to 3.2 mW each), which take a
+sample on every cycle, and the output stage's registers draw 0.67 mW in
+all, so gating them over the discarded overlap would save a fraction of
+that (run measure-1.2).
+
+Much of the saving is the kit view's. The fakeram views charge an idle
+clock edge like an access, while a real memory's deselected edge costs far
+less, so a real SRAM would gain less from the gates. Of the SRAMs' figure,
+42.0 mW in both releases is the specification's fixed 3 mW per SRAM, which
+no gate moves. The views are typical only, so every power figure is an
+estimate at TT.
+
+Compatibility
+~~~~~~~~~~~~~
+
+- With ``scan_en`` and ``scan_mode`` at 0, every functional port of 2.0
+  equals 1.2 in every cycle. The locked 1.2 bench (18 cases in 12 runs)
+  passes on 2.0's RTL and on its netlists in the sign-off.
+- Registers, ID (0x03 in [15:8]) and SWAP_STATUS are 1.2's. The chip's
+  revision register tells the two layouts apart.
+- The chains are stitched again: 1,097, 1,097, 1,097, 1,097, 1,098, 381, 96
+  and 123 flops, the swap-done flag now on a chain. ``scan_out`` differs and
+  1.2's test patterns do not apply.
+- Each clock's mean arrival at the registers at SS (sign-off, func mode):
+
+  =========  ==================  ==================
+  clock      1.2 (release-1.2)   2.0 (release-2.0-a)
+  =========  ==================  ==================
+  clk_dsp    247.7 ps            247.6 ps
+  clk_half   234.0 ps            243.6 ps
+  clk_rx     132.9 ps            137.9 ps
+  clk_apb    230.4 ps            217.9 ps
+  =========  ==================  ==================
+
+- The timing models are new, and their port arcs moved with the new
+  placement, by up to 135 ps (``fr_data`` setup at SS, 135.4 ps shorter;
+  ``fr_valid`` setup 93.8 ps longer), as ``lowpower/compare_models.py``
+  lists them. The top must be timed again with 2.0's models. The LEF keeps
+  the pins of 1.2.
+
+Weaknesses of 2.0
+~~~~~~~~~~~~~~~~~
+
+- Setup is +25.4 ps at SS, 9.3 ps less than 1.2. 80 flop-to-flop endpoints
+  of the equalizer and fft multiply pipelines lost more than 10 ps against
+  1.2 (``make lowpower-setup-compare``). The worst path, in the equalizer's
+  high-byte multiply, has its capture clock 44 ps ahead of its launch clock
+  on the new tree and a launch net of 51 loads. No SRAM, gate-enable or port
+  path lost that much.
+- Hold is +8.05 ps at FF, at the bar.
+- Four mutants survive. Two are 1.2's, and two hold a clock gate open
+  through its test enable, which no port can see. The project's edge counts
+  catch both of the new ones (run gate-edges).
+- The edge counts run the workload only, so an enable stuck at 0 on the
+  shadow bank, which the workload never accesses, would not be seen by them.
+- The gates' clock-gating checks in shift mode are timed against a gate
+  held open by ``scan_en``, where OpenSTA passes no edge, so shift timing of
+  the gated registers and SRAMs rests on the sign-off command's own timing.
+- Everything listed for 1.2 about the SRAM views, the extraction rules and
+  the models holds.
+
 Release 1.2
 -----------
 

@@ -275,3 +275,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 
      - 
      - :doc:`gate-edges`
+   * - release-2.0-a
+     - 12
+     - make -j4 release from one clone at 8d31543: SIGNOFF PASS for txdsp, txdsp-polarity, txdsp-swapdone and txdsp-lowpower; exit 2, 2.0's reports raced its sign-off and its damaged-input runs did not start
+     - +25.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,531
+     - :doc:`release-2.0-a`

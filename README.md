@@ -9,13 +9,13 @@ drives four 8-bit DAC codes. It is one flat hard block in ASAP7 at 1.0417 GHz
 with 14 SRAM macros, a 12-bit transform word and four clocks, timed in a
 functional and a scan-shift mode.
 
-![Release 1.2, routed: the 20 used spare cells marked red, each by a square at its spare group; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-1.2.png)
+![Release 2.0, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-2.0.png)
 
-The picture is the routed block of release 1.2 (run release-1.2), made by
-`eco/swapdone/image.py` with each of the 20 spare cells that 1.2 uses marked
-by a red square at its group (M4 to M7 shown), and reduced by `make swapdone-image` from the build of
-that run. The 1.1 picture is `doc/images/routed-1.1.png` and the 1.0 picture
-`doc/images/routed.png`.
+The picture is the routed block of release 2.0 (run release-2.0-a), made by
+`eco/swapdone/image.py` with each of the 17 SRAM clock gates marked by a red
+square (M4 to M7 shown), and reduced by `make lowpower-image` from the build
+of that run. The 1.2 picture is `doc/images/routed-1.2.png`, the 1.1 picture
+`doc/images/routed-1.1.png` and the 1.0 picture `doc/images/routed.png`.
 
 ## Releases
 
@@ -40,21 +40,48 @@ the base layers and the clock tree (one exception: the used spare flop as a
 new clk_dsp sink) and the power layers M8, V8 and M9, with goals of zero
 cells added, removed, moved and resized.
 
-Run release-1.2 cloned main at commit 29ca650 into a new folder with an empty
-`build/` and ran one command, `make -j3 release NUM_THREADS=8
-SIGNOFF_JOBS=4`, which builds the 1.0 flow, then signs off 1.0, builds and
-signs off 1.1, and builds and signs off 1.2, all at the release bars, with
-the own checks, the floorplan check and the read-back of each release's
-views, and the damaged-input runs (`checks-faults`, `views-check-faults`)
-on the 1.1 and 1.2 databases (`runs/release-1.2.rst`). It took 1 h 44 min
-and exited 0. The verdicts:
+Release 2.0 is the 1.2 function laid out again from its RTL at lower
+power. Each SRAM clock pin whose port has idle cycles, 17 of the 25, gets a
+clock gate of its own in its SRAM wrapper, enabled by the port's access
+enable, and the 1.2 bench runs on it unchanged. The 2.0 RTL is 1.2's with one
+patch (`lowpower/rtl.patch`), and the 1.0 flow lays it out in
+`build/lowpower/flow` with three options that the earlier releases leave
+unset: the tree step keeps a gated pin on its gate and hangs the gate on the
+register tree, spare groups are placed in the flow, and the hold ECO gives
+the other loads of a touched net their own delay cells. `make
+lowpower-signoff` signs it off with its own configuration
+(`lowpower/txdsp.toml`, name `txdsp-lowpower`), whose `[frozen]` table
+against the 1.2 database keeps ports, pins, pin order and outline, with a
+goal of at most 120 mW at the workload. Every functional flop of 2.0 is on a
+scan chain, the swap-done flag included.
+
+Run release-2.0-a cloned main at commit 8d31543 into a new folder with an
+empty `build/` and ran one command, `make -j4 release NUM_THREADS=8
+SIGNOFF_JOBS=4`. It builds the 1.0 flow (8 threads) and the 2.0 flow (7
+threads) side by side, then signs off 1.0, builds and signs off 1.1, builds
+and signs off 1.2, and signs off 2.0, all at the release bars, with the own
+checks, the floorplan check and the read-back of each release's views, and
+the damaged-input runs (`checks-faults`, `views-check-faults`) on the 1.1,
+1.2 and 2.0 databases, and those of 2.0's own checks
+(`lowpower-own-faults`). The four sign-off commands passed:
 
     SIGNOFF PASS txdsp: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS txdsp-polarity: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS txdsp-swapdone: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS txdsp-lowpower: 32 passed; not applicable: antenna, levels
 
-The earlier release runs were release-1.1 (1.0 and 1.1, with `git pull`
-between steps) and release-1.0.
+The run itself exited 2 after 1 h 57 min. Under `make -j4` the 2.0 reports
+started beside 2.0's sign-off command, before it had written the parasitics
+that they read, so they missed, and 2.0's damaged-input runs did not start
+(`runs/release-2.0-a.rst`). Commit 3e98f30 runs every release's own checks
+after its sign-off command, and the release run started again from a fresh
+clone at that commit (run release-2.0). Until that run has ended, the 2.0
+release run is not complete, and the figures below are those of
+release-2.0-a.
+
+The earlier release runs were release-1.2 (1.0 to 1.2, 1 h 44 min from
+commit 29ca650), release-1.1 (1.0 and 1.1, with `git pull` between steps)
+and release-1.0.
 
 The release notes (`doc/release_notes.rst`) list the contents, the change,
 compatibility and weaknesses of each release, and the integration notes
@@ -68,31 +95,48 @@ the specification's uncertainty. The SRAMs have typical-only views, so every
 figure that rests on their timing or power is an estimate. The 1.1 column is
 from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0
 (commit 6187299). The 1.2 column is from run release-1.2 (commit 29ca650),
-which also rebuilt 1.0 and 1.1 and gave their figures again.
+which also rebuilt 1.0 and 1.1 and gave their figures again. The 2.0 column
+is from run release-2.0-a (commit 8d31543), which rebuilt and signed off 1.0,
+1.1 and 1.2 as well and gave their figures again.
 
-| target | limit | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
-|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | bench workload |
-| latency spread | 0 | 0 | 0 | 0 | bench workload and pacing |
-| setup, both modes, every corner | no violation | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
-| hold, both modes, every corner | no violation | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
-| hold cells | under 10% of std-cell area | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
-| insertion delay | 350 ps each | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
-| SLVT share | at most 35% | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
-| utilization, start and final | 52% at start | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
-| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
-| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
-| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
-| equivalence with the patched netlist and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
-| DRC and LVS | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
-| placed cells (`placed_cells`) | about 50,000 | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
-| power at the workload (TT) | | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
-| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+| target | limit | 2.0 (release-2.0-a) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
+|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | 560 | bench workload |
+| latency spread | 0 | 0 | 0 | 0 | 0 | bench workload and pacing |
+| setup, both modes, every corner | no violation | +25.4 ps at SS (func) | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
+| hold, both modes, every corner | no violation | +8.05 ps worst (FF) | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
+| hold cells | under 10% of std-cell area | 1.40% (1,002 cells) | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 57 ps at SS | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
+| insertion delay | 350 ps each | at most 290 ps | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
+| SLVT share | at most 35% | 17.8% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
+| utilization, start and final | 52% at start | 52.7%, 57.6% (0.43% spares) | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
+| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
+| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | ports, pins, order, outline: 4 of 4 | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
+| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | laid out again | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
+| equivalence with the patched netlist and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.84%, VSS 2.16% | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
+| DRC and LVS | clean | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
+| placed cells (`placed_cells`) | about 50,000 | 52,531 (767 spares, 17 SRAM gates) | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 18 cases in 12 runs, 99.6% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
+| power at the workload (TT) | 2.0: at most 120 mW | 104.15 mW | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
+| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+
+Power at the workload by group, from the sign-off command at TT:
+
+| group (mW) | 2.0 (release-2.0-a) | 1.2 (release-1.2) |
+|---|---|---|
+| SRAMs (42.0 of it the specification's 3 mW each) | 76.81 | 109.08 |
+| clock network | 7.52 | 7.81 |
+| registers | 9.89 | 10.48 |
+| logic | 9.93 | 11.08 |
+| total | 104.15 | 138.45 |
+| of which leakage | 1.94 | 1.94 |
+
+The ideal of 2.0, 1.2 with every idle SRAM clock edge removed, is 106.20 mW
+(run measure-1.2); 2.0 is 2.05 mW under it. The duty of each SRAM port and
+what rests on the kit's SRAM views are in the release notes.
 
 Utilization is the area of every placed instance, SRAMs and taps included
 and fill left out, over the core area. The SRAMs' halos count as free area.
@@ -118,6 +162,23 @@ The integration notes (`doc/integration.rst`) say what each view stands for
 and how to use it.
 
 ## Status
+
+Release 2.0, signed off by the command, release run repeated: the 1.2 function with 17 SRAM clock pins behind gates
+of their own, as one patch on 1.2's RTL; the 1.2 bench on it unchanged; the
+gate sized from the kit's Liberty before the RTL (run gate-budget); each
+port's duty and the ideal power measured on 1.2 first (run measure-1.2);
+the 2.0 flow through the 1.0 scripts with the tree step, spare and hold ECO
+options that the earlier releases leave unset; its own configuration with
+`frozen` against 1.2, a power goal, its own views with `rebuilt`, record
+rows and `[[fault]]` entries for the checks that 2.0 adds; the project's
+edge counts at every SRAM clock pin and clock gate on the RTL and the final
+netlist, the query of every SRAM clock pin's driver, the clock-gating and
+setup-comparison reports. Run release-2.0-a gave SIGNOFF PASS for all four
+configurations from one clone at one commit at the release bars, but exited
+2 on a race of 2.0's reports with its sign-off, before 2.0's damaged-input
+runs; the release run at 3e98f30 (release-2.0) repeats it. 2.0 draws
+104.15 mW at the workload against 138.45 mW for 1.2, 2.05 mW under the
+ideal of 106.20 mW. Nothing of 2.0 is open against a limit; the release run is.
 
 Release 1.2, closed: the swap-done flag as patches of the RTL, bench, model
 and cases on top of 1.1's, with new cases (18 cases in 12 runs); the
@@ -171,6 +232,29 @@ timing is already flat timing.
 Nothing is open against a limit in any release. These weaknesses are
 known and stay:
 
+- 2.0's setup margin is +25.4 ps at SS, 9.3 ps less than 1.2's. 80
+  flop-to-flop endpoints in the equalizer and fft multiply pipelines lost
+  more than 10 ps against 1.2 with the new placement and tree
+  (`make lowpower-setup-compare`; the worst has its capture clock 44 ps
+  ahead of its launch clock). No SRAM, gate-enable or port path lost as
+  much.
+- 2.0's hold margin is +8.05 ps at FF, at the target. It needed the hold
+  ECO option for the other loads of a touched net (runs lowpower-1 to
+  lowpower-3).
+- 2.0's line and branch coverage is 99.6% and 99.4% (1.2: 100%). The
+  equalizer's output saturation was reached in 1.2 only by the random values
+  that the simulator gives the SRAM model's unknown read data on idle
+  coefficient reads. With the gate, an idle read holds the last coefficient,
+  and no case of the locked bench saturates. The bar is 90%.
+- Four mutants survive on 2.0's RTL (26 of 30 caught, 1.2: 28 of 30): 1.2's
+  two and two that hold a clock gate open through its test enable. The
+  bench cannot see the latter, and the project's edge counts catch both
+  (run gate-edges).
+- Much of 2.0's saving is the kit view's: the fakeram views charge an idle
+  clock edge like an access, which a real memory does not.
+- 2.0's timing models differ from 1.2's by up to 135 ps at the ports, so a
+  top that used 1.2's must be timed again.
+
 - The SRAMs are the kit's fakeram and fakeregfile macros, with typical-only
   Liberty and LEF-only layout. Timing at SS and FF uses the typical view with
   a 10% derate, power and IR drop use 3 mW per SRAM, and DRC and LVS see the
@@ -212,11 +296,10 @@ known and stay:
 - The 1.2 plan stage finds cut points and change terms on random values and
   proves each before taking it; in run swapdone-1, before the proof was
   added, a change matched on random values failed `equiv` and `rtl`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) is close to the
-  20-minute aim: 18 min 54 s at 48dbe8f with the machine otherwise idle
-  ("ci: 6 passed, 0 failed"; the function checks of the three releases took
-  about 10 min of it), and 20 min 18 s at e6b17c5 with a flow of 8 threads
-  running beside it.
+- CI (`.ci/run` on a fresh clone with an empty HOME) no longer runs the
+  function checks of 1.0, 1.1 and 1.2, which run in their sign-off targets
+  and the release run. It took 14 min 15 s at 8d31543 with two flows beside
+  it, against 18 min 54 s for the three releases' checks at 48dbe8f.
 - The 1.0 hold ECO's port margin is taken as met at endpoints that already
   have its delay cell, since 1.0 signed them off so; the 1.1 repair gives
   them no second cell.
@@ -238,10 +321,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/txdsp.toml --only lock,design,bench,coverage,mutants`,
-the same for releases 1.1 and 1.2 on their patched copies (`make eco-function`,
-`make swapdone-function`), the flow through global placement, `signoff run --early` on the placed
-database, and the floorplan and scan check (`flow/check_floorplan.py`).
+It runs the function checks of release 2.0
+(`signoff run lowpower/txdsp.toml --only lock,design,bench,coverage,mutants`
+on its patched copy, `make lowpower-function`), the 2.0 flow through
+detailed placement (`make lowpower-place`), `signoff run --early` on that
+database, and the floorplan and scan check (`flow/check_floorplan.py`) on
+it. CI leaves the function checks of 1.0, 1.1 and 1.2 to their sign-off
+targets (`make signoff`, `make eco-signoff`, `make swapdone-signoff`, which
+run the whole sign-off, bench, coverage and mutants included) and to the
+release run; their sources are frozen or locked. `.ci/run` on a fresh
+clone at 8d31543 with an empty HOME took 14 min 15 s ("ci: 4 passed, 0
+failed"), with the two flows of run release-2.0-a beside it.
 
 `make place` runs the flow through detailed placement and `make gds` through
 the GDS, all into `build/flow/`. `make views` writes the hand-off views.
@@ -282,7 +372,22 @@ project's own ECO scripts (spare cells against the scan view and checks,
 the GDS and DEF comparisons) on the routed 1.0 and 1.1 databases.
 `make swapdone-used-spares` writes the list
 of used spares (`eco/swapdone/used_spares.txt`) that the scan view and the
-checks read. `make -j3 release` is the release run of all three releases.
+checks read. `make swapdone-function` runs the 1.2 function checks.
+
+Release 2.0: `make lowpower-signoff` applies `lowpower/rtl.patch` on top of
+the 1.2 copy (`make lowpower-source`), runs the 1.0 flow into
+`build/lowpower/flow/` with the 2.0 options at 7 threads (`make
+lowpower-flow`), builds the 2.0 views, and runs the sign-off of
+`lowpower/txdsp.toml`, the floorplan check, the own checks, the read-back,
+the query of the SRAM clock pins' drivers (`make lowpower-macro-clocks`),
+the edge counts on the RTL and the final netlist (`make edges-rtl
+gate-edges-rtl edges-netlist gate-edges-netlist`) and the clock-gating and
+setup-comparison reports (`make lowpower-reports`). `make
+lowpower-own-faults` runs those checks on their damaged inputs. `make
+lowpower-measure` repeats the 1.2 measurement from a 1.2 sign-off folder,
+`make lowpower-gate-budget` the gate's timing into its pin, and `make
+lowpower-image` makes the 2.0 picture. `make -j4 release` is the release
+run of all four releases.
 
 ## Layout of the repository
 
@@ -300,5 +405,6 @@ checks read. `make -j3 release` is the release run of all three releases.
 | `signoff/` | sign-off configuration and locked limits |
 | `eco/polarity/` | release 1.1: RTL and bench patches, ECO stages, configuration, committed 1.1 views |
 | `eco/swapdone/` | release 1.2: RTL and bench patches, metal-only ECO stages, configuration, used spares, committed 1.2 views |
+| `lowpower/` | release 2.0: RTL patch, configuration, flow settings, SRAM clock table, edge counts, reports, faults, committed 2.0 views |
 | `tests/` | the reference model's cases, the damaged inputs of the own checks, spare-cell tests |
 | `runs/` | run table and records |
