@@ -77,6 +77,18 @@ and the edge counts on the RTL and the final netlist (25 of 25 pins and 22 of
 same race, and their checks passed only because they started with the slow
 scan and four-state simulations.
 
+After the run, on the same build and from the same clone, the four 2.0
+steps that the run missed were made by hand, one after another. They are
+not part of the release run: ``make lowpower-reports`` (clock gates "PASS
+clock_gates: 22 gates (17 SRAM, 5 unit) in 6 sessions", setup comparison
+"PASS setup_compare: 80 of 138 endpoints under +100 ps lost more than
+10 ps"), ``make lowpower-checks-faults`` ("checks-faults: every check
+missed on its damaged input"), ``make lowpower-views-check-faults``
+("views-check-faults: every read-back missed on its damaged view") and
+``make lowpower-own-faults`` (each edge count missed on its fault and on
+nothing else, and "lowpower-reports-faults: both reports missed on every
+damaged input").
+
 Fix. Commit 3e98f30 makes every release's sign-off target run the sign-off
 command first and its own checks after it, each still run when another
 fails. The release then ran again from a fresh clone (run release-2.0).
