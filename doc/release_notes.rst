@@ -118,14 +118,14 @@ Compatibility
   1.2's test patterns do not apply.
 - Each clock's mean arrival at the registers at SS (sign-off, func mode):
 
-  =========  ==================  ==================
+  =========  ==================  ====================
   clock      1.2 (release-1.2)   2.0 (release-2.0-a)
-  =========  ==================  ==================
+  =========  ==================  ====================
   clk_dsp    247.7 ps            247.6 ps
   clk_half   234.0 ps            243.6 ps
   clk_rx     132.9 ps            137.9 ps
   clk_apb    230.4 ps            217.9 ps
-  =========  ==================  ==================
+  =========  ==================  ====================
 
 - The timing models are new, and their port arcs moved with the new
   placement, by up to 135 ps (``fr_data`` setup at SS, 135.4 ps shorter;

@@ -151,31 +151,31 @@ SRAM clock pins
 (``build/lowpower/flow/reports/macro_clocks.txt``), with the distance from
 each driver's centre to its pin:
 
-====================================================================  =======  ===================  ========
-pin                                                                   kind     driver               distance
-====================================================================  =======  ===================  ========
-u_mapper.u_pilot_ram.u_macro/clk                                      gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_assembly.u_buffer_x.u_macro/wclk                                    gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_assembly.u_buffer_x.u_macro/rclk                                    gated    ICGx5_ASAP7_75t_SL   3.0 um
-u_assembly.u_buffer_y.u_macro/wclk                                    gated    ICGx5_ASAP7_75t_SL   2.8 um
-u_assembly.u_buffer_y.u_macro/rclk                                    gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_reorder.g_macro[0].u_bins.u_macro/wclk                              gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_reorder.g_macro[0].u_bins.u_macro/rclk                              gated    ICGx5_ASAP7_75t_SL   3.0 um
-u_reorder.g_macro[1].u_bins.u_macro/wclk                              gated    ICGx5_ASAP7_75t_SL   2.8 um
-u_reorder.g_macro[1].u_bins.u_macro/rclk                              gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_equalizer.g_bank[0].u_coefficients.u_macro/clk                      gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_equalizer.g_bank[1].u_coefficients.u_macro/clk                      gated    ICGx5_ASAP7_75t_SL   3.9 um
-u_feedback.u_fifo.u_messages.u_macro/wclk                             gated    ICGx5_ASAP7_75t_SL   2.8 um
-u_feedback.u_fifo.u_messages.u_macro/rclk                             gated    ICGx5_ASAP7_75t_SL   3.0 um
-u_output_stage.u_ram_x.u_macro/wclk                                   gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_output_stage.u_ram_x.u_macro/rclk                                   gated    ICGx5_ASAP7_75t_SL   3.0 um
-u_output_stage.u_ram_y.u_macro/wclk                                   gated    ICGx5_ASAP7_75t_SL   2.8 um
-u_output_stage.u_ram_y.u_macro/rclk                                   gated    ICGx5_ASAP7_75t_SL   2.9 um
-u_fft.u_pipeline.u_pair0_first.u_line.g_macro.g_64.u_ram.u_macro/*   ungated  BUFx12_ASAP7_75t_SL  2.6 um
-u_fft.u_pipeline.u_pair0_second.u_line.g_macro.g_32.u_ram.u_macro/*  ungated  BUFx12_ASAP7_75t_SL  2.6 um
-u_ifft.u_pipeline.u_pair0_first.u_line.g_macro.g_64.u_ram.u_macro/*  ungated  BUFx12_ASAP7_75t_SL  2.6 um
-u_ifft.u_pipeline.u_pair0_second.u_line.g_macro.g_32.u_ram.u_macro/*  ungated  BUFx12_ASAP7_75t_SL  2.6 um
-====================================================================  =======  ===================  ========
+========================================================================  =======  ===================  ========
+pin                                                                       kind     driver               distance
+========================================================================  =======  ===================  ========
+u_mapper.u_pilot_ram.u_macro/clk                                          gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_assembly.u_buffer_x.u_macro/wclk                                        gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_assembly.u_buffer_x.u_macro/rclk                                        gated    ICGx5_ASAP7_75t_SL   3.0 um
+u_assembly.u_buffer_y.u_macro/wclk                                        gated    ICGx5_ASAP7_75t_SL   2.8 um
+u_assembly.u_buffer_y.u_macro/rclk                                        gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_reorder.g_macro[0].u_bins.u_macro/wclk                                  gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_reorder.g_macro[0].u_bins.u_macro/rclk                                  gated    ICGx5_ASAP7_75t_SL   3.0 um
+u_reorder.g_macro[1].u_bins.u_macro/wclk                                  gated    ICGx5_ASAP7_75t_SL   2.8 um
+u_reorder.g_macro[1].u_bins.u_macro/rclk                                  gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_equalizer.g_bank[0].u_coefficients.u_macro/clk                          gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_equalizer.g_bank[1].u_coefficients.u_macro/clk                          gated    ICGx5_ASAP7_75t_SL   3.9 um
+u_feedback.u_fifo.u_messages.u_macro/wclk                                 gated    ICGx5_ASAP7_75t_SL   2.8 um
+u_feedback.u_fifo.u_messages.u_macro/rclk                                 gated    ICGx5_ASAP7_75t_SL   3.0 um
+u_output_stage.u_ram_x.u_macro/wclk                                       gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_output_stage.u_ram_x.u_macro/rclk                                       gated    ICGx5_ASAP7_75t_SL   3.0 um
+u_output_stage.u_ram_y.u_macro/wclk                                       gated    ICGx5_ASAP7_75t_SL   2.8 um
+u_output_stage.u_ram_y.u_macro/rclk                                       gated    ICGx5_ASAP7_75t_SL   2.9 um
+u_fft.u_pipeline.u_pair0_first.u_line.g_macro.g_64.u_ram.u_macro/*        ungated  BUFx12_ASAP7_75t_SL  2.6 um
+u_fft.u_pipeline.u_pair0_second.u_line.g_macro.g_32.u_ram.u_macro/*       ungated  BUFx12_ASAP7_75t_SL  2.6 um
+u_ifft.u_pipeline.u_pair0_first.u_line.g_macro.g_64.u_ram.u_macro/*       ungated  BUFx12_ASAP7_75t_SL  2.6 um
+u_ifft.u_pipeline.u_pair0_second.u_line.g_macro.g_32.u_ram.u_macro/*      ungated  BUFx12_ASAP7_75t_SL  2.6 um
+========================================================================  =======  ===================  ========
 
 Each delay-line macro's two pins (``wclk`` and ``rclk``) share one leaf
 buffer. The tree step's own query logged "SRAM clock pins: 17 on their own
