@@ -11,8 +11,12 @@ signed off from the same checkout, and ``make -j4 release`` signs off all
 four in one run. Run release-2.0-a, from commit 8d31543, gave SIGNOFF PASS
 for all four configurations but exited 2, since 2.0's reports raced its
 sign-off command and its damaged-input runs did not start
-(``runs/release-2.0-a.rst``). The release run was started again from a fresh
-clone at 3e98f30 (run release-2.0). The figures below are release-2.0-a's.
+(``runs/release-2.0-a.rst``). The release run started again from a fresh
+clone at 3e98f30 (run release-2.0). It gave the same four verdicts and
+figures but exited 2 again, because two damaged-input runs of 2.0's edge
+count collided in a shared source stamp (``runs/release-2.0.rst``). That
+step is now sequential, and no release run has been made since. The figures
+below are release-2.0-a's.
 
 The change
 ~~~~~~~~~~

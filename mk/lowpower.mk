@@ -111,8 +111,14 @@ lowpower-signoff: lowpower-flow
 	exit $$status
 
 # The damaged-input runs of the checks that 2.0 adds
+# One after another: under make -j two of them remade the shared source
+# stamps of the 1.1 copy at once and failed (run release-2.0).
 lowpower-own-faults:
-	$(MAKE) --no-print-directory -k edges-faults edges-faults-test-enable gate-edges-faults lowpower-reports-faults
+	@status=0; \
+	for target in edges-faults edges-faults-test-enable gate-edges-faults lowpower-reports-faults; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
 
 lowpower-signoff-run: lowpower-source
 	$(LP_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp-$(LP)

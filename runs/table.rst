@@ -286,3 +286,14 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,150
      - 52,531
      - :doc:`release-2.0-a`
+   * - release-2.0
+     - 12
+     - make -j4 release from one clone at 3e98f30: SIGNOFF PASS for all four configurations; exit 2, two damaged-input runs of 2.0's edge count collided in a shared source stamp
+     - +25.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,531
+     - :doc:`release-2.0`

@@ -75,9 +75,17 @@ started beside 2.0's sign-off command, before it had written the parasitics
 that they read, so they missed, and 2.0's damaged-input runs did not start
 (`runs/release-2.0-a.rst`). Commit 3e98f30 runs every release's own checks
 after its sign-off command, and the release run started again from a fresh
-clone at that commit (run release-2.0). Until that run has ended, the 2.0
-release run is not complete, and the figures below are those of
-release-2.0-a.
+clone at that commit (run release-2.0, 1 h 42 min). It gave the same four
+SIGNOFF PASS verdicts and figures, and every own check, read-back and
+damaged-input run passed but two: the last 2.0 step started its
+damaged-input runs side by side, two of them collided in the shared source
+stamps of the 1.1 copy, and the SRAM edge count was not run on its two
+damaged RTLs, so the run exited 2 (`runs/release-2.0.rst`). The step now
+runs them one after another. No release run was made after that fix, so
+2.0's release run is not complete: every sign-off passed, and the edge
+count's damaged inputs were shown missing by hand on the build of
+release-2.0-a. The figures below are those of release-2.0-a, which
+release-2.0 repeated.
 
 The earlier release runs were release-1.2 (1.0 to 1.2, 1 h 44 min from
 commit 29ca650), release-1.1 (1.0 and 1.1, with `git pull` between steps)
@@ -176,9 +184,11 @@ netlist, the query of every SRAM clock pin's driver, the clock-gating and
 setup-comparison reports. Run release-2.0-a gave SIGNOFF PASS for all four
 configurations from one clone at one commit at the release bars, but exited
 2 on a race of 2.0's reports with its sign-off, before 2.0's damaged-input
-runs; the release run at 3e98f30 (release-2.0) repeats it. 2.0 draws
+runs; the release run at 3e98f30 (release-2.0) gave the same verdicts and
+exited 2 on a second make race in 2.0's damaged-input step, fixed after it
+and not yet repeated. 2.0 draws
 104.15 mW at the workload against 138.45 mW for 1.2, 2.05 mW under the
-ideal of 106.20 mW. Nothing of 2.0 is open against a limit; the release run is.
+ideal of 106.20 mW. Nothing of 2.0 is open against a limit. Open: one release run that exits 0.
 
 Release 1.2, closed: the swap-done flag as patches of the RTL, bench, model
 and cases on top of 1.1's, with new cases (18 cases in 12 runs); the
