@@ -83,7 +83,10 @@ of them remade the shared source stamps of the 1.1 copy at once::
 So the SRAM edge count was not run on its two damaged RTLs in this run (it
 was, by hand, on the build of release-2.0-a, and missed on each as it must).
 Every sign-off and every other step passed. The target now runs the four
-one after another. No release run was made after that fix in this session.
+one after another. After that fix, ``make -j4 lowpower-own-faults`` on the
+development build (the 2.0 database of run lowpower-3, which the release
+runs repeated) exited 0, with each edge count missing on its fault and on
+nothing else. No release run was made after the fix.
 
 The 2.0 flow repeated run lowpower-3 exactly: the final stage's timing
 report is line for line the same, and the hold ECO inserted the same 67
