@@ -11,8 +11,8 @@ Release 2.0
 -----------
 
 Release 2.0 is the 1.2 function laid out again with each idle SRAM port's
-clock gated (:doc:`release_notes`). Its figures are from run release-2.0-a,
-made from commit 8d31543, whose sign-off commands passed for 1.0, 1.1, 1.2
+clock gated (:doc:`release_notes`). Its figures are from run release-2.0,
+made from commit ef2c0a8, whose sign-off commands passed for 1.0, 1.1, 1.2
 and 2.0 together. For the top level:
 
 * The ports, pins, pin layers, pin order and outline are those of 1.2, held

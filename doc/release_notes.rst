@@ -8,15 +8,16 @@ Release 2.0 is the function of 1.2 implemented again from RTL to GDS at
 lower power, a drop-in replacement for the 1.2 top with the same ports,
 pins, pin order and outline. Releases 1.0, 1.1 and 1.2 stay buildable and
 signed off from the same checkout, and ``make -j4 release`` signs off all
-four in one run. Run release-2.0-a, from commit 8d31543, gave SIGNOFF PASS
-for all four configurations but exited 2, since 2.0's reports raced its
-sign-off command and its damaged-input runs did not start
-(``runs/release-2.0-a.rst``). The release run started again from a fresh
-clone at 3e98f30 (run release-2.0). It gave the same four verdicts and
-figures but exited 2 again, because two damaged-input runs of 2.0's edge
-count collided in a shared source stamp (``runs/release-2.0.rst``). That
-step is now sequential, and no release run has been made since. The figures
-below are release-2.0-a's.
+four in one run. Run release-2.0, from a fresh clone at commit ef2c0a8,
+gave SIGNOFF PASS for all four configurations at the release bars and
+exited 0 after 1 h 54 min, with every own check, read-back and damaged-input run
+passed (``runs/release-2.0.rst``). The figures below are that run's. Three
+earlier release runs do not count: release-2.0-a (8d31543) and
+release-2.0-b (3e98f30) gave the same verdicts and figures but exited 2 on
+make races, fixed since, and release-2.0-c (ef2c0a8) exited 0 but stood
+where the sign-off command found no locked copies, so its ``lock`` check
+compared nothing (``runs/release-2.0-a.rst``, ``runs/release-2.0-b.rst``,
+``runs/release-2.0-c.rst``).
 
 The change
 ~~~~~~~~~~
@@ -78,7 +79,7 @@ fft and ifft delay lines (8 pins)           clk_dsp    100%      no
 The idle edges of the 17 gated pins cost 32.25 mW in 1.2, so the ideal, 1.2
 with every idle edge removed, is 106.20 mW. Release 2.0 draws 104.15 mW at
 the workload, 34.30 mW (24.8%) less than 1.2 and 2.05 mW under the ideal
-(run release-2.0-a, TT):
+(run release-2.0, TT):
 
 ============================  ==========  ==========
 group (mW)                    1.2         2.0
@@ -123,7 +124,7 @@ Compatibility
 - Each clock's mean arrival at the registers at SS (sign-off, func mode):
 
   =========  ==================  ====================
-  clock      1.2 (release-1.2)   2.0 (release-2.0-a)
+  clock      1.2 (release-1.2)   2.0 (release-2.0)
   =========  ==================  ====================
   clk_dsp    247.7 ps            247.6 ps
   clk_half   234.0 ps            243.6 ps

@@ -91,7 +91,7 @@ damaged input").
 
 Fix. Commit 3e98f30 makes every release's sign-off target run the sign-off
 command first and its own checks after it, each still run when another
-fails. The release then ran again from a fresh clone (run release-2.0).
+fails. The release then ran again from a fresh clone (run release-2.0-b, first recorded as release-2.0).
 
 
 The 2.0 flow repeated run lowpower-3 exactly: the final stage's timing

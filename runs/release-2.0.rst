@@ -1,37 +1,37 @@
-release-2.0: four sign-offs pass, and the run exits 2 on a make race
-===================================================================
+release-2.0: 1.0, 1.1, 1.2 and 2.0 signed off in one run, exit 0
+=================================================================
 
-Main was cloned at commit 3e98f30 into a new folder whose ``build/`` linked
-to an empty folder, and one command ran there, with no pull and no other
+Main was cloned at commit ef2c0a8 into a new folder beside
+which the sign-off command finds the locked copies, with ``build/`` linked to
+an empty folder, and one command ran there, with no pull and no other
 command in between::
 
   make -j4 release NUM_THREADS=8 SIGNOFF_JOBS=4
 
-from 06:40:47 to 08:22:48 UTC (1 h 42 min). The patched sources of 1.1, 1.2 and 2.0 were
-made first. The 1.0 flow (8 threads) and the 2.0 flow (7 threads, as
-``make lowpower-flow`` pins it) then ran side by side. After the 1.0 flow,
-three chains followed as in release-1.2: the 1.0 views and sign-off; the 1.1
-ECO, its views and sign-off, then ``eco-checks-faults`` and
-``eco-views-check-faults``; and the 1.2 ECO with its views and sign-off,
-then ``swapdone-checks-faults`` and ``swapdone-views-check-faults``. Once
-the 1.2 database existed, which its ``frozen`` table reads, the 2.0 views and
-sign-off ran, with the floorplan check, the own checks, the read-back, the
+from 11:34:33 to 13:28:43 UTC (1 h 54 min). It exited 0, with the last line
+"release: 1.0, 1.1, 1.2 and 2.0 signed off, with the damaged-input runs on
+the 1.1, 1.2 and 2.0 databases".
+
+The patched sources of 1.1, 1.2 and 2.0 were made first. The 1.0 flow (8
+threads) and the 2.0 flow (7 threads, as ``make lowpower-flow`` pins it)
+then ran side by side. After the 1.0 flow three chains followed: the 1.0
+views and sign-off; the 1.1 ECO, its views and sign-off, then
+``eco-checks-faults`` and ``eco-views-check-faults``; and the 1.2 ECO with
+its views and sign-off, then ``swapdone-checks-faults`` and
+``swapdone-views-check-faults``. Once the 1.2 database existed, which its
+``frozen`` table reads, the 2.0 views and sign-off ran, and after the
+sign-off command the floorplan check, the own checks, the read-back, the
 query of the SRAM clock pins, the edge counts on the RTL and the final
 netlist and the two reports, then ``lowpower-checks-faults``,
-``lowpower-views-check-faults`` and ``lowpower-own-faults``. Every sign-off
-ran with ``--release``. The command exited 2 in the last 2.0 step,
-``lowpower-own-faults`` (see What failed).
+``lowpower-views-check-faults`` and ``lowpower-own-faults``, whose four
+damaged-input runs ran one after another. Every sign-off ran with
+``--release``.
 
-Two earlier starts did not finish. One at 1f9ec2f was stopped by hand
-during the detailed routes, before any sign-off: CI at that commit had
-failed the 2.0 placement check on a fresh clone, since
-``flow/check_floorplan.py`` read the synthesized units of ``build/flow``
-(1.0's) rather than 2.0's. 8d31543 gives the 2.0 floorplan checks their own
-``FLOW_DIR``. The run at 8d31543 (release-2.0-a) gave SIGNOFF PASS for all
-four configurations but exited 2, because under ``make -j4`` 2.0's reports
-started beside its sign-off command, before the parasitics that they read
-existed. 3e98f30 runs every release's own checks after its sign-off command,
-and this run started afresh from a new clone with an empty ``build/``.
+Three earlier release runs of 2.0 do not count: release-2.0-a (8d31543) and
+release-2.0-b (3e98f30) exited 2 on make races, each fixed before the next
+run, and release-2.0-c (ef2c0a8) exited 0 but from a clone where the
+sign-off command found no locked copies, so ``lock`` compared nothing
+(``release-2.0-a.rst``, ``release-2.0-b.rst``, ``release-2.0-c.rst``).
 
 Verdicts
 --------
@@ -43,54 +43,41 @@ The four sign-off commands, at the release bars::
   SIGNOFF PASS txdsp-swapdone: 32 passed; not applicable: antenna, levels
   SIGNOFF PASS txdsp-lowpower: 32 passed; not applicable: antenna, levels
 
-For txdsp-lowpower: ``frozen`` 4 of 4 (ports, pins, pin order and outline
-against the 1.2 database, 0 changes each), ``goals`` 5 of 5 (``power_mw``
-104.15, at most 120), ``rebuilt`` 7 of 7, ``record`` 18 of 18, ``faults`` 3
-of 3 (the pilot RAM's clock pin off its gate makes the SRAM pin query miss,
-and the pilot RAM's gate enable tied high and the assembly's unit gate held
-open make the edge counts miss), ``equiv`` 6 of 6, ``rtl`` 7 of 7, ``bench``
-18 of 18, ``coverage`` 5 of 5, ``mutants`` 2 of 2 (26 of 30 and 20 of 20
-caught), ``slack`` 42 of 42, ``electrical`` 13 of 13, ``clocks`` 28 of 28,
-``drc`` 3 of 3 and ``lvs`` 7 of 7. For 1.0, 1.1 and 1.2 ``record`` was 18 of
-18 and ``rebuilt`` 7 of 7 in each, so the options that 2.0 added to the
-shared scripts left their builds as released; ``faults`` was 8 of 8, 1 of 1
-and 2 of 2, and ``frozen`` 7 of 7 and 11 of 11 for 1.1 and 1.2.
+In every configuration ``lock`` passed 3 of 3 ("0 of 55 locked files are
+missing or changed"). For txdsp-lowpower: ``frozen`` 4 of 4 (ports, pins,
+pin order and outline against the 1.2 database, 0 changes each), ``goals`` 5
+of 5 (``power_mw`` 104.15, at most 120), ``rebuilt`` 7 of 7, ``record`` 18
+of 18, ``faults`` 3 of 3 (the pilot RAM's clock pin off its gate makes the
+SRAM pin query miss, and the pilot RAM's gate enable tied high and the
+assembly's unit gate held open make the edge counts miss), ``equiv`` 6 of 6,
+``rtl`` 7 of 7, ``bench`` 18 of 18, ``coverage`` 5 of 5, ``mutants`` 2 of 2,
+``slack`` 42 of 42, ``electrical`` 13 of 13, ``clocks`` 28 of 28, ``drc`` 3
+of 3 and ``lvs`` 7 of 7. For 1.0, 1.1 and 1.2 ``record`` was 18 of 18 and
+``rebuilt`` 7 of 7 in each, so the options that 2.0 added to the shared
+scripts left their builds as released; ``faults`` was 8 of 8, 1 of 1 and 2
+of 2, and ``frozen`` 7 of 7 and 11 of 11 for 1.1 and 1.2. The figures lines
+of all four configurations are equal to those of release-2.0-a,
+release-2.0-b and release-2.0-c, and 2.0's ``final.odb`` and ``final.def``
+are byte-equal to those of release-2.0-a, release-2.0-c and the development
+run lowpower-3.
 
 The project's own steps passed for every release: the floorplan check "0
 misses", ``make checks`` "checks: 7 passed, 0 missed" and the read-back
 "views-check: 8 passed, 0 missed" for each, and on the 1.1, 1.2 and 2.0
 databases "checks-faults: every check missed on its damaged input" and
 "views-check-faults: every read-back missed on its damaged view". For 2.0
-also the query of the SRAM clock pins ("PASS macro_clocks: 25 pins, 17 to be on their own gates and 8 on
-register-tree leaves, 0 misses"), the edge counts on the
-RTL and the final netlist ("edges: 25 pins, 25 passed, 0 missed" and "gate edges: 22 gates, 22
-passed, 0 missed" on each), the two reports ("PASS clock_gates: 22 gates (17 SRAM, 5 unit) in 6 sessions" and
-"PASS setup_compare: 80 of 138 endpoints under +100 ps lost more than
-10 ps") and
-the damaged inputs of 2.0's own checks, where the gate count missed on the
-unit gate held open and on nothing else and both reports missed on every
-damaged input.
-
-What failed. ``lowpower-own-faults`` started its four damaged-input runs
-with ``make -k``, so under the release's ``-j4`` they ran side by side. Two
-of them remade the shared source stamps of the 1.1 copy at once::
-
-  mv: cannot stat 'build/eco/polarity/src/sources.sha256.next': No such file or directory
-  make[3]: *** [mk/eco.mk:39: build/eco/polarity/src/sources.sha256] Error 1
-  make[2]: *** [mk/edges.mk:93: edges-faults] Error 1
-  make[2]: *** [mk/edges.mk:135: edges-faults-test-enable] Error 1
-
-So the SRAM edge count was not run on its two damaged RTLs in this run (it
-was, by hand, on the build of release-2.0-a, and missed on each as it must).
-Every sign-off and every other step passed. The target now runs the four
-one after another. After that fix, ``make -j4 lowpower-own-faults`` on the
-development build (the 2.0 database of run lowpower-3, which the release
-runs repeated) exited 0, with each edge count missing on its fault and on
-nothing else. No release run was made after the fix.
-
-The 2.0 flow repeated run lowpower-3 exactly: the final stage's timing
-report is line for line the same, and the hold ECO inserted the same 67
-delay cells.
+also the query of the SRAM clock pins ("PASS macro_clocks: 25 pins, 17 to be
+on their own gates and 8 on register-tree leaves, 0 misses"), the edge
+counts on the RTL and the final netlist ("edges: 25 pins, 25 passed, 0
+missed" and "gate edges: 22 gates, 22 passed, 0 missed" on each), the two
+reports ("PASS clock_gates: 22 gates (17 SRAM, 5 unit) in 6 sessions" and
+"PASS setup_compare: 80 of 138 endpoints under +100 ps lost more than 10
+ps"), and the damaged inputs of 2.0's own checks: "edges-faults: the check
+missed on the tied enable, and on nothing else", "edges-faults-test-enable:
+the check missed on the inverted test enable, and on nothing else",
+"gate-edges-faults: the check missed on the tied test enable, and on
+nothing else" and "lowpower-reports-faults: both reports missed on every
+damaged input".
 
 Figures of 2.0
 --------------
@@ -200,5 +187,7 @@ Clock gates and setup against 1.2 (``make lowpower-reports``)::
 Wall times
 ----------
 
-The whole run took 1 h 42 min, from a fresh clone at 3e98f30 with an empty
-``build/``.
+The whole run took 1 h 54 min (11:34:33 to 13:28:43 UTC), from a fresh
+clone at ef2c0a8 with an empty ``build/``. release-2.0-c, the same command at
+the same commit, took 1 h 48 min; release-2.0-b took 1 h 42 min and
+release-2.0-a 1 h 57 min.

@@ -286,9 +286,31 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,150
      - 52,531
      - :doc:`release-2.0-a`
-   * - release-2.0
+   * - release-2.0-b
      - 12
      - make -j4 release from one clone at 3e98f30: SIGNOFF PASS for all four configurations; exit 2, two damaged-input runs of 2.0's edge count collided in a shared source stamp
+     - +25.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,531
+     - :doc:`release-2.0-b`
+   * - release-2.0-c
+     - 12
+     - make -j4 release from one clone at ef2c0a8: exit 0 and SIGNOFF PASS for all four configurations, but the clone stood where the sign-off command found no locked copies, so lock was not applicable; not the release run
+     - +25.4
+     - 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 7,150
+     - 52,531
+     - :doc:`release-2.0-c`
+   * - release-2.0
+     - 12
+     - make -j4 release from one clone at ef2c0a8: exit 0 in 1 h 54 min, SIGNOFF PASS for txdsp, txdsp-polarity, txdsp-swapdone and txdsp-lowpower with lock passed, every own check, read-back and damaged-input run passed; the release run of 2.0
      - +25.4
      - 0
      - +8.0 / 0

@@ -11,7 +11,7 @@ functional and a scan-shift mode.
 
 ![Release 2.0, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-2.0.png)
 
-The picture is the routed block of release 2.0 (run release-2.0-a), made by
+The picture is the routed block of release 2.0 (run release-2.0), made by
 `eco/swapdone/image.py` with each of the 17 SRAM clock gates marked by a red
 square (M4 to M7 shown), and reduced by `make lowpower-image` from the build
 of that run. The 1.2 picture is `doc/images/routed-1.2.png`, the 1.1 picture
@@ -55,37 +55,31 @@ against the 1.2 database keeps ports, pins, pin order and outline, with a
 goal of at most 120 mW at the workload. Every functional flop of 2.0 is on a
 scan chain, the swap-done flag included.
 
-Run release-2.0-a cloned main at commit 8d31543 into a new folder with an
+Run release-2.0 cloned main at commit ef2c0a8 into a new folder with an
 empty `build/` and ran one command, `make -j4 release NUM_THREADS=8
-SIGNOFF_JOBS=4`. It builds the 1.0 flow (8 threads) and the 2.0 flow (7
-threads) side by side, then signs off 1.0, builds and signs off 1.1, builds
-and signs off 1.2, and signs off 2.0, all at the release bars, with the own
-checks, the floorplan check and the read-back of each release's views, and
-the damaged-input runs (`checks-faults`, `views-check-faults`) on the 1.1,
-1.2 and 2.0 databases, and those of 2.0's own checks
-(`lowpower-own-faults`). The four sign-off commands passed:
+SIGNOFF_JOBS=4`, which exited 0 after 1 h 54 min. It builds the 1.0 flow (8
+threads) and the 2.0 flow (7 threads) side by side, then signs off 1.0,
+builds and signs off 1.1, builds and signs off 1.2, and signs off 2.0, all at
+the release bars, with the own checks, the floorplan check and the read-back
+of each release's views, and the damaged-input runs (`checks-faults`,
+`views-check-faults`) on the 1.1, 1.2 and 2.0 databases, and those of 2.0's
+own checks (`lowpower-own-faults`). The four sign-off commands passed
+(`runs/release-2.0.rst`):
 
     SIGNOFF PASS txdsp: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS txdsp-polarity: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS txdsp-swapdone: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS txdsp-lowpower: 32 passed; not applicable: antenna, levels
 
-The run itself exited 2 after 1 h 57 min. Under `make -j4` the 2.0 reports
-started beside 2.0's sign-off command, before it had written the parasitics
-that they read, so they missed, and 2.0's damaged-input runs did not start
-(`runs/release-2.0-a.rst`). Commit 3e98f30 runs every release's own checks
-after its sign-off command, and the release run started again from a fresh
-clone at that commit (run release-2.0, 1 h 42 min). It gave the same four
-SIGNOFF PASS verdicts and figures, and every own check, read-back and
-damaged-input run passed but two: the last 2.0 step started its
-damaged-input runs side by side, two of them collided in the shared source
-stamps of the 1.1 copy, and the SRAM edge count was not run on its two
-damaged RTLs, so the run exited 2 (`runs/release-2.0.rst`). The step now
-runs them one after another. No release run was made after that fix, so
-2.0's release run is not complete: every sign-off passed, and the edge
-count's damaged inputs were shown missing by hand on the build of
-release-2.0-a. The figures below are those of release-2.0-a, which
-release-2.0 repeated.
+Three earlier release runs of 2.0 do not count. Release-2.0-a (commit
+8d31543) and release-2.0-b (3e98f30) gave the same four verdicts and
+figures, but each exited 2 on a make race: 2.0's reports started beside its
+sign-off command, and then two of 2.0's damaged-input runs collided in a
+shared source stamp (`runs/release-2.0-a.rst`, `runs/release-2.0-b.rst`;
+fixed in 3e98f30 and a2f26f1). Release-2.0-c, at ef2c0a8 like release-2.0,
+exited 0 with the same figures, but its clone stood where the sign-off
+command found no locked copies, so its `lock` check compared nothing
+(`runs/release-2.0-c.rst`).
 
 The earlier release runs were release-1.2 (1.0 to 1.2, 1 h 44 min from
 commit 29ca650), release-1.1 (1.0 and 1.1, with `git pull` between steps)
@@ -104,10 +98,10 @@ figure that rests on their timing or power is an estimate. The 1.1 column is
 from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0
 (commit 6187299). The 1.2 column is from run release-1.2 (commit 29ca650),
 which also rebuilt 1.0 and 1.1 and gave their figures again. The 2.0 column
-is from run release-2.0-a (commit 8d31543), which rebuilt and signed off 1.0,
+is from run release-2.0 (commit ef2c0a8), which rebuilt and signed off 1.0,
 1.1 and 1.2 as well and gave their figures again.
 
-| target | limit | 2.0 (release-2.0-a) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
+| target | limit | 2.0 (release-2.0) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
 |---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
 | throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | bench workload |
@@ -133,7 +127,7 @@ is from run release-2.0-a (commit 8d31543), which rebuilt and signed off 1.0,
 
 Power at the workload by group, from the sign-off command at TT:
 
-| group (mW) | 2.0 (release-2.0-a) | 1.2 (release-1.2) |
+| group (mW) | 2.0 (release-2.0) | 1.2 (release-1.2) |
 |---|---|---|
 | SRAMs (42.0 of it the specification's 3 mW each) | 76.81 | 109.08 |
 | clock network | 7.52 | 7.81 |
@@ -171,7 +165,7 @@ and how to use it.
 
 ## Status
 
-Release 2.0, signed off by the command, release run repeated: the 1.2 function with 17 SRAM clock pins behind gates
+Release 2.0, closed: the 1.2 function with 17 SRAM clock pins behind gates
 of their own, as one patch on 1.2's RTL; the 1.2 bench on it unchanged; the
 gate sized from the kit's Liberty before the RTL (run gate-budget); each
 port's duty and the ideal power measured on 1.2 first (run measure-1.2);
@@ -181,14 +175,12 @@ options that the earlier releases leave unset; its own configuration with
 rows and `[[fault]]` entries for the checks that 2.0 adds; the project's
 edge counts at every SRAM clock pin and clock gate on the RTL and the final
 netlist, the query of every SRAM clock pin's driver, the clock-gating and
-setup-comparison reports. Run release-2.0-a gave SIGNOFF PASS for all four
-configurations from one clone at one commit at the release bars, but exited
-2 on a race of 2.0's reports with its sign-off, before 2.0's damaged-input
-runs; the release run at 3e98f30 (release-2.0) gave the same verdicts and
-exited 2 on a second make race in 2.0's damaged-input step, fixed after it
-and not yet repeated. 2.0 draws
+setup-comparison reports. Run release-2.0 gave SIGNOFF PASS for all four
+configurations from one clone at one commit at the release bars and exited
+0, and the own checks, floorplan check, read-back and damaged-input runs
+passed on every database that they cover. 2.0 draws
 104.15 mW at the workload against 138.45 mW for 1.2, 2.05 mW under the
-ideal of 106.20 mW. Nothing of 2.0 is open against a limit. Open: one release run that exits 0.
+ideal of 106.20 mW. Nothing of 2.0 is open against a limit.
 
 Release 1.2, closed: the swap-done flag as patches of the RTL, bench, model
 and cases on top of 1.1's, with new cases (18 cases in 12 runs); the
