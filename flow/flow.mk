@@ -7,7 +7,14 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))[
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-export FLOW_DIR NUM_THREADS TOP
+
+# Options that releases 1.0 to 2.0 leave unset and the 28 GBd grade sets:
+# the functional constraints, the synthesis target in ps, and the setup
+# slack in ps that the hold ECO leaves to an endpoint it touches.
+FUNC_SDC ?= constraints/func.sdc
+SYNTH_PERIOD_PS ?=
+HOLD_SETUP_RESERVE_PS ?=
+export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS HOLD_SETUP_RESERVE_PS
 
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(NUM_THREADS) -exit
@@ -32,10 +39,11 @@ floorplan-check: $(FLOW_PLACED_ODB)
 
 # Each stage saves its database and reruns only when the hash of its inputs
 # changes, so a run restarts from the stage that changed. The hash file is
-# touched only when its content changes.
+# touched only when its content changes. A stage whose option is set adds
+# a line with it (the second argument), and one left unset adds nothing.
 define hash_inputs
 	@mkdir -p $(@D)
-	@sha256sum $(1) > $@.next
+	@{ sha256sum $(1)$(if $(2),; echo "$(2)"); } > $@.next
 	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
@@ -64,7 +72,7 @@ $(FLOW_DIR)/lib/asap7sc7p5t_%.lib:
 
 # 1. Synthesis
 $(FLOW_DIR)/1_synth.sha256: FORCE
-	$(call hash_inputs,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl)
+	$(call hash_inputs,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(if $(SYNTH_PERIOD_PS),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256 | $(FLOW_LIBS)
 	$(call run_step,1_synth,SYNTH_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)
@@ -107,7 +115,7 @@ FLOW_SPARES ?=
 SPARE_NEAR ?=
 
 $(FLOW_DIR)/6_place.sha256: $(FLOW_DIR)/5_scan.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb constraints/func.sdc flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR))
+	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb $(FUNC_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha256 | $(FLOW_LIBS)
 	$(call run_step,6_1_global_place,$(OPENROAD) flow/global_place.tcl)
@@ -117,7 +125,7 @@ $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha256 | $(FLOW_LIBS)
 
 # 7. Detailed placement and timing repair at both corners
 $(FLOW_DIR)/7_detail.sha256: $(FLOW_DIR)/6_place.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/6_place.odb constraints/func.sdc flow/load.tcl flow/detail_place.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/6_place.odb $(FUNC_SDC) flow/load.tcl flow/detail_place.tcl)
 
 $(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/7_detail.sha256 | $(FLOW_LIBS)
 	$(call run_step,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
@@ -127,14 +135,14 @@ $(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/7_detail.odb flow/image.py
 
 # 8. Clock trees and repair at both corners
 $(FLOW_DIR)/8_cts.sha256: $(FLOW_DIR)/7_detail.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/7_detail.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/cts.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/7_detail.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/cts.tcl)
 
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.sha256 | $(FLOW_LIBS)
 	$(call run_step,8_cts,$(OPENROAD) flow/cts.tcl)
 
 # 9. Global route
 $(FLOW_DIR)/9_grt.sha256: $(FLOW_DIR)/8_cts.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/8_cts.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/global_route.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/8_cts.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/global_route.tcl)
 
 $(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/9_grt.sha256 | $(FLOW_LIBS)
 	$(call run_step,9_grt,$(OPENROAD) flow/global_route.tcl)
@@ -152,7 +160,7 @@ $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 HOLD_ECO_SETTINGS ?=
 
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/10_drt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb constraints/func.sdc flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS))
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb $(FUNC_SDC) flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS),$(if $(HOLD_SETUP_RESERVE_PS),HOLD_SETUP_RESERVE_PS=$(HOLD_SETUP_RESERVE_PS)))
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
@@ -161,7 +169,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 
 # 11. Filler cells, extraction and the final timing
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/10_eco.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_eco.odb constraints/func.sdc flow/load.tcl flow/report.tcl flow/fill.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/10_eco.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/fill.tcl)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256 | $(FLOW_LIBS)
 	$(call run_step,11_fill,$(OPENROAD) flow/fill.tcl)
@@ -202,7 +210,7 @@ $(VIEWS_DIR)/scan.sha256: $(FLOW_DIR)/final.odb FORCE
 	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views_scan.py $(USED_SPARES))
 
 $(VIEWS_DIR)/timing.sha256: $(FLOW_DIR)/final.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl flow/load.tcl constraints/func.sdc constraints/shift.sdc)
+	$(call hash_inputs,$(FLOW_DIR)/final.odb flow/views.tcl flow/load.tcl $(FUNC_SDC) constraints/shift.sdc)
 
 # The GDS that sign-off judged
 $(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
@@ -215,7 +223,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/abstract.sha256
 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt &: $(VIEWS_DIR)/scan.sha256
 	$(call run_step,views_scan,$(OPENROAD_PYTHON) flow/views_scan.py $(FLOW_DIR)/final.odb $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_chains.txt)
 
-$(addprefix $(VIEWS_DIR)/$(TOP),$(VIEW_MODES:%=_%.sdc)): $(VIEWS_DIR)/$(TOP)_%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: constraints/shift.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 

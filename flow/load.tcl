@@ -28,7 +28,19 @@ proc load_design {odb} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-proc read_constraints {{sdc constraints/func.sdc}} {
+# The functional constraints: constraints/func.sdc, or the file that a build
+# names in FUNC_SDC (the 28 GBd grade). Releases 1.0 to 2.0 leave it unset.
+proc func_sdc {} {
+  if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+    return $::env(FUNC_SDC)
+  }
+  return constraints/func.sdc
+}
+
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc [func_sdc]
+  }
   # Any warning while the constraints are read fails the run, so that a
   # constraint that matches nothing is seen.
   tee -variable log [list read_sdc $sdc]

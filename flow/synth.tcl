@@ -7,7 +7,12 @@ set lib_dir $out/lib
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Settings
+# The target is release 1.0's clk_dsp period unless a build names its own in
+# SYNTH_PERIOD_PS (the 28 GBd grade). Releases 1.0 to 2.0 leave it unset.
 set clock_period_ps 960
+if {[info exists ::env(SYNTH_PERIOD_PS)] && $::env(SYNTH_PERIOD_PS) ne ""} {
+  set clock_period_ps $::env(SYNTH_PERIOD_PS)
+}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set macros {fakeram7_256x32 fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
 set fast_carry $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v

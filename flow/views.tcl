@@ -65,6 +65,9 @@ read_spef $views/${top}_$corner.spef
 # Constraints of one mode, read as the sign-off timing reads them
 set mode $::env(VIEW_MODE)
 set sdc constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set sdc $::env(FUNC_SDC)
+}
 
 # The driving cell on the ports is left out of the model's constraints,
 # since the model would otherwise count it into every arc and the top

@@ -55,7 +55,11 @@ foreach macro $macros {
 }
 read_db $odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 
 # The tree alone is measured, without the derates for on-chip variation.
 unset_timing_derate

@@ -21,7 +21,11 @@ foreach macro $macros {
 }
 read_db $odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+if {[info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  read_sdc $::env(FUNC_SDC)
+} else {
+  read_sdc constraints/func.sdc
+}
 
 # scan_en is left free, as in the flow's hold repair, so that the shift
 # paths through hold cells are found as well.

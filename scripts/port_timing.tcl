@@ -87,7 +87,11 @@ if {[info exists ::env(PORT_TIMING_MODEL)]} {
 # before the clocks are propagated, so that they count from the clock port
 # in both sessions: their reference pin is a register inside the block,
 # which the model does not have.
-set channel [open constraints/$mode.sdc]
+set mode_sdc constraints/$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)] && $::env(FUNC_SDC) ne ""} {
+  set mode_sdc $::env(FUNC_SDC)
+}
+set channel [open $mode_sdc]
 set lines [split [read $channel] "\n"]
 close $channel
 set sdc $output.sdc
