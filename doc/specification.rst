@@ -26,6 +26,11 @@ and the spare cells are placed again in the new layout.
 Everything else in this document holds for every release, and what holds for
 1.1, 1.2 or 2.0 alone is marked.
 
+Release 2.1 is the 28 GBd speed grade of 2.0, the same design laid out again
+for a faster clk_dsp and clk_half (see `28 GBd grade (release 2.1)`_).
+Its clocks, budgets and bounds are given in that section, and where another
+section gives a period or a figure derived from one, it is 2.0's.
+
 This document is the plan of record. The ports and registers are in
 :doc:`interface`, and the review findings and their tests are in
 :doc:`design_review`. Where a number below is needed by the testbench or the
@@ -581,6 +586,7 @@ clk_dsp shares no clock path, so it gets no pessimism removal and keeps about
 777 ps for clock-to-output, logic, wire and setup. That is the pipelining
 budget. An SRAM read takes 218 ps plus the 10% derate of a typical-only view,
 so every SRAM output is registered next to the macro before any logic.
+The 28 GBd grade's budget is derived in `Pipelining budget at 857 ps`_.
 
 The tree builder would give the SRAM clock pins a tree of their own, which
 clocks the macros well ahead of the flops that read them. The tree step
@@ -625,7 +631,8 @@ rst_apb_n   the APB side of the register handshakes                80 ns
 
 Every clock that a reset clears must run during it. The minimum length covers the synchronizers of every domain that the reset
 clears, the clearing of every pointer behind them, and three clk_apb cycles,
-so that a register access waiting on the domain sees the reset. A reset
+so that a register access waiting on the domain sees the reset. The lengths
+hold for the 28 GBd grade too (see `Crossing and reset bounds at 28 GBd`_). A reset
 of clk_half or clk_dsp alone clears the block path on both sides of the
 assembly crossing. ``fr_ready`` stays low while either is in reset, and it is
 gated by the asynchronously asserted synchronizer outputs, so no word is
@@ -793,6 +800,182 @@ chain lengths differ and 1.2's test patterns do not apply to 2.0 (see
 registers may move within the insertion bound of 350 ps, and the top's tree
 sees that. The release notes and the integration notes give each clock's
 mean arrival at SS for 1.2 and 2.0, from the release run.
+
+28 GBd grade (release 2.1)
+--------------------------
+
+Release 2.1 is release 2.0 for a 28 GBd transmitter. Each engine still takes
+every 64th block, and the block slot is still 128 clk_dsp cycles, so clk_dsp
+follows the symbol rate to 28 GBd / 24 and clk_half follows clk_dsp. The 2.0
+RTL is laid out again for the faster clocks inside the 2.0 outline, with the
+same ports, pins and pin order. Release 2.0 stays as released beside it.
+
+The function is that of 2.0, cycle for cycle at every functional port with
+``scan_en`` and ``scan_mode`` at 0, and ID reads 0x5458030C as in 2.0. The
+latency is also unchanged at 560 clk_dsp cycles (see `Latency`_), which is
+479.9 ns at 857 ps against 537.6 ns in 2.0, and the spread is 0. 64 engines
+that each emit 48 samples per 109.7 ns slot make 28.0 GS/s per tributary.
+
+Release 2.1 is signed off on a configuration of its own (``txdsp-28g``) with
+the limits of 2.0 at the grade's periods and uncertainties and a goal of at
+most 120 mW at the workload. It is held to the 2.0 database in its ports, pins,
+pin order and outline.
+
+Clocks at 28 GBd
+~~~~~~~~~~~~~~~~
+
+=========  ========  =====================================  =================  ===========
+clock      period    source                                 setup uncertainty  hold
+                                                                               uncertainty
+=========  ========  =====================================  =================  ===========
+clk_dsp    0.857 ns  transmit PLL, 28 GBd / 24              25.71 ps           8 ps
+clk_half   1.714 ns  clk_dsp divided upstream,              51.42 ps           8 ps
+                     phase-aligned
+clk_rx     1.280 ns  receiver clock recovery, as in 2.0     38.4 ps            8 ps
+clk_apb    10.0 ns   asynchronous, as in 2.0                300 ps             8 ps
+=========  ========  =====================================  =================  ===========
+
+28 GBd / 24 is 857.1 ps, and the period is rounded down to 857 ps. The setup
+uncertainty is 3% of each period. clk_rx and clk_apb keep their 2.0 periods,
+because the receiver's clock recovery and the host do not follow the symbol
+rate. In the shift mode every clock runs at 100 MHz, as in 2.0. The
+functional constraints are ``constraints/func_28g.sdc``, which is the 2.0
+file ``constraints/func.sdc`` with the two periods changed, so that every
+budget and bound below follows from the period variables.
+
+Pipelining budget at 857 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is derived as in `Clocks`_. At SS a path between clk_half and
+clk_dsp has 857 ps less 25.7 ps of uncertainty and up to 80 ps of skew. It
+gets no pessimism removal, so the 5% OCV takes 17.5 ps from each of the launch
+and capture clock paths at the insertion bound of 350 ps, 35 ps in all. The
+rest covers clock-to-output, logic, wire and setup at 105%:
+
+  (857 - 25.7 - 80 - 35) / 1.05 = 716.3 / 1.05 = 682 ps
+
+The same steps give (960 - 28.8 - 80 - 35) / 1.05 = 777 ps at 960 ps, so the
+budget shrinks by 95 ps against 2.0. An SRAM read, 240 ps at SS with the
+derate of its typical-only view, still fits, and every SRAM output stays
+registered next to the macro.
+
+Port budgets at 28 GBd
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each port keeps the share of its clock's period that it has in 2.0, counted
+from the mean clock arrival at the registers, so the absolute budgets shrink
+with clk_dsp and clk_half. The outside time of each port in the functional mode is:
+
+==================================  =========  =====  ==========  ==========
+ports                               clock      share  2.0 (ps)    2.1 (ps)
+==================================  =========  =====  ==========  ==========
+``fr_*``                            clk_half   45%    864         771.3
+``dac_*``                           clk_dsp    50%    480         428.5
+``fb_*``                            clk_rx     40%    512         512
+``apb_*``                           clk_apb    40%    4,000       4,000
+``scan_in``, ``scan_out`` [4:0]     clk_dsp    40%    384         342.8
+``scan_in``, ``scan_out`` [5]       clk_half   40%    768         685.6
+``scan_in``, ``scan_out`` [6]       clk_rx     40%    512         512
+``scan_in``, ``scan_out`` [7]       clk_apb    40%    4,000       4,000
+==================================  =========  =====  ==========  ==========
+
+The block keeps the rest of each period. For example, a DAC register has
+428.5 ps from its clock edge, counted from the mean arrival of clk_dsp, to
+drive its pin. In the shift mode every port keeps 40% of 10 ns, as in 2.0.
+
+Crossing and reset bounds at 28 GBd
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+clk_dsp and clk_half stay synchronous, and every path between them is a
+single-cycle path of 857 ps. The crossings between asynchronous clocks and
+the resets keep 2.0's bounds, counted in periods. Each is a maximum delay
+with the clock latencies ignored and no hold check:
+
+=====================  ========  ============================================  ========  ========
+from                   to        what crosses                                  2.0 (ps)  2.1 (ps)
+=====================  ========  ============================================  ========  ========
+clk_rx                 clk_dsp   FIFO write pointer, write side's acknowledge  960       857
+clk_dsp                clk_rx    FIFO read pointer                             960       857
+clk_apb                clk_dsp   register request, address and write data      960       857
+clk_apb                clk_half  register request, address and write data      1,920     1,714
+clk_apb                clk_rx    register request, address and write data      1,280     1,280
+clk_dsp                clk_apb   acknowledge, read data, reset state           960       857
+clk_half               clk_apb   acknowledge, read data, reset state           1,920     1,714
+clk_rx                 clk_apb   acknowledge, read data, reset state           1,280     1,280
+rst_dsp_n, rst_half_n  all       the reset                                     1,920     1,714
+rst_rx_n               all       the reset                                     1,280     1,280
+rst_apb_n              all       the reset                                     10,000    10,000
+=====================  ========  ============================================  ========  ========
+
+A reset's bound covers its release at the synchronizers and its assertion's
+path through them to ``fr_ready`` (rst_dsp_n and rst_half_n) or
+``apb_pready`` (rst_apb_n). It is one period of the slowest clock in which
+the reset has synchronizers, which is clk_half for rst_dsp_n and rst_half_n.
+
+The minimum reset lengths of `Resets`_ hold unchanged. Counted as in that
+section, a reset must cover three cycles of the slowest clock that it clears,
+which are the two synchronizer stages and the edge that clears the logic
+behind them, and then three clk_apb cycles (30 ns). The FIFO write side
+clears its pointer on the third clk_rx edge of its reset, within the same
+three cycles. Faster clk_dsp and clk_half cycles only add margin:
+
+==========  ===============  ===========  ===========  ==============
+reset       slowest clock    needed, 2.0  needed, 2.1  minimum length
+            cleared
+==========  ===============  ===========  ===========  ==============
+rst_half_n  clk_half         35.76 ns     35.14 ns     40 ns
+rst_dsp_n   clk_half         35.76 ns     35.14 ns     40 ns
+rst_rx_n    clk_rx           33.84 ns     33.84 ns     40 ns
+rst_apb_n   clk_apb          60 ns        60 ns        80 ns
+==========  ===============  ===========  ===========  ==============
+
+For rst_half_n and rst_dsp_n the margin grows from 4.24 ns to 4.86 ns. For
+rst_dsp_n the three clk_rx cycles of the FIFO write side (3.84 ns) stay under
+its three clk_half cycles (5.14 ns), and for rst_rx_n the three clk_dsp cycles
+of the FIFO read side (2.57 ns) stay under its three clk_rx cycles.
+
+Synchronizer settling time
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A synchronizer's first stage can go metastable when its input changes near
+the clock edge, and it has until the second stage samples it to resolve.
+That settling time is one period of the destination clock less the setup
+uncertainty, the first stage's clock-to-Q delay, the inverter between the
+stages and the second stage's setup time. In 2.0's final netlist the data
+synchronizers are SDFHx1_ASAP7_75t_L scan flops and the reset synchronizers
+DFFASRHQNx1_ASAP7_75t_L. Both have only an inverted output, so the first
+stage's QN reaches the second stage through an INVx1_ASAP7_75t_R.
+
+The delays come from the kit's SS Liberty (0.63 V, 100 C) with a clock slew
+of 60 ps, the sign-off's clock-pin slew bar, and each net loaded by its pins
+and 2 fF of wire, more than any of these nets has in 2.0's extracted layout
+at SS. The worse of the two data edges is taken, and the path below is the
+clock-to-Q delay, the inverter and the setup time together.
+``grade28/settling.py`` prints these figures from the Liberty, for the cells
+of 2.0's final netlist and the periods of both functional constraint files:
+
+===============================  ========  =========  =============  =============
+synchronizer                     clock     path (ps)  settling, 2.0  settling, 2.1
+                                                      (ps)           (ps)
+===============================  ========  =========  =============  =============
+FIFO write pointer (6 bits)      clk_dsp   141.7      789.5          689.5
+FIFO write side's acknowledge    clk_dsp   141.7      789.5          689.5
+register request                 clk_dsp   142.6      788.6          688.7
+reset (rst_dsp_n, rst_half_n)    clk_dsp   138.4      792.8          692.8
+register request                 clk_half  141.7      1,720.7        1,520.8
+reset (rst_half_n, rst_dsp_n)    clk_half  138.4      1,724.0        1,524.1
+FIFO read pointer (6 bits)       clk_rx    141.7      1,099.9        1,099.9
+register request                 clk_rx    141.7      1,099.9        1,099.9
+reset (rst_rx_n, rst_dsp_n)      clk_rx    138.4      1,103.2        1,103.2
+acknowledges, domain resets      clk_apb   141.7      9,558.3        9,558.3
+reset (rst_apb_n)                clk_apb   138.4      9,561.6        9,561.6
+===============================  ========  =========  =============  =============
+
+At 857 ps every clk_dsp synchronizer keeps at least 688.7 ps, 100 ps less
+than in 2.0 and still more than eight times the first stage's clock-to-Q
+delay. A flop's resolution time constant is a small fraction of that delay,
+so the settling time stays far above it. The kit's Liberty gives no
+resolution time constant, so we state no MTBF figure.
 
 Test
 ----

@@ -13,8 +13,9 @@ PYTHON_EXE ?= python3
 # slack in ps that the hold ECO leaves to an endpoint it touches.
 FUNC_SDC ?= constraints/func.sdc
 SYNTH_PERIOD_PS ?=
+SYNTH_OPTIONS ?=
 HOLD_SETUP_RESERVE_PS ?=
-export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS HOLD_SETUP_RESERVE_PS
+export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS SYNTH_OPTIONS HOLD_SETUP_RESERVE_PS
 
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(NUM_THREADS) -exit
@@ -72,7 +73,7 @@ $(FLOW_DIR)/lib/asap7sc7p5t_%.lib:
 
 # 1. Synthesis
 $(FLOW_DIR)/1_synth.sha256: FORCE
-	$(call hash_inputs,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(if $(SYNTH_PERIOD_PS),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)))
+	$(call hash_inputs,$(DESIGN_JSON) $(DESIGN_FILES) flow/synth.tcl,$(strip $(if $(SYNTH_PERIOD_PS),SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS)) $(if $(SYNTH_OPTIONS),SYNTH_OPTIONS=$(SYNTH_OPTIONS))))
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256 | $(FLOW_LIBS)
 	$(call run_step,1_synth,SYNTH_FILES="$(DESIGN_FILES)" yosys -c flow/synth.tcl)

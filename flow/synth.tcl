@@ -73,8 +73,14 @@ flatten -noscopeinfo
 yosys proc
 memory -nowiden
 
-# Generic synthesis with fast carry chains and no generic ABC pass
-synth -top $top -noabc -extra-map $fast_carry
+# Generic synthesis with fast carry chains and no generic ABC pass. A build
+# may add options of the synth pass in SYNTH_OPTIONS (the 28 GBd grade maps
+# its multiplies with Booth encoding); releases 1.0 to 2.0 leave it unset.
+set synth_options {}
+if {[info exists ::env(SYNTH_OPTIONS)]} {
+  set synth_options $::env(SYNTH_OPTIONS)
+}
+synth -top $top -noabc -extra-map $fast_carry {*}$synth_options
 opt -purge
 
 # Flops are named after the register they hold

@@ -85,7 +85,8 @@
     ],
     "inc": [],
     "data": [
-      "build/eco/swapdone/src/tests/cases"
+      "build/eco/swapdone/src/tests/cases",
+      "build/grade28/cases"
     ],
     "plusargs": [
       "+test=workload +cases=build/eco/swapdone/src/tests/cases",
@@ -95,7 +96,7 @@
       "+test=overflow +cases=build/eco/swapdone/src/tests/cases",
       "+test=swaps,swap_done +cases=build/eco/swapdone/src/tests/cases",
       "+test=skew,polarity,polarity_block +cases=build/eco/swapdone/src/tests/cases",
-      "+test=apb +cases=build/eco/swapdone/src/tests/cases",
+      "+test=apb,saturation +cases=build/grade28/cases",
       "+test=reset_half +cases=build/eco/swapdone/src/tests/cases",
       "+test=reset_dsp,reset_polarity,reset_swap_done +cases=build/eco/swapdone/src/tests/cases",
       "+test=reset_rx +cases=build/eco/swapdone/src/tests/cases",

@@ -24,10 +24,14 @@ G28_SDC := constraints/func_28g.sdc
 GRADE28_THREADS := 7
 G28_SIGNOFF = signoff run $(G28_CONFIG) -j $(SIGNOFF_JOBS)
 G28_FLOW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G28_FLOW_DIR) DESIGN_JSON=$(G28_DESIGN) \
-  FUNC_SDC=$(G28_SDC) SYNTH_PERIOD_PS=$(G28_SYNTH_PERIOD_PS) HOLD_SETUP_RESERVE_PS=$(G28_HOLD_SETUP_RESERVE_PS) \
+  FUNC_SDC=$(G28_SDC) SYNTH_PERIOD_PS=$(G28_SYNTH_PERIOD_PS) SYNTH_OPTIONS=$(G28_SYNTH_OPTIONS) \
+  HOLD_SETUP_RESERVE_PS=$(G28_HOLD_SETUP_RESERVE_PS) \
   FLOW_SPARES=eco/polarity/spares.py SPARE_NEAR=lowpower/spare_near.txt HOLD_ECO_SETTINGS=$(G28_SOURCE_DIR)/hold_eco.tcl
 
 G28_SYNTH_PERIOD_PS := 857
+
+# Booth-encoded multiplies: the equalizer's products had 24 cell stages
+G28_SYNTH_OPTIONS := -booth
 G28_HOLD_SETUP_RESERVE_PS := 30
 
 .PHONY: grade28-source grade28-flow grade28-place grade28-synth
@@ -57,3 +61,117 @@ grade28-flow: grade28-source
 
 grade28-place: grade28-source
 	$(G28_FLOW_MAKE) place NUM_THREADS=$(GRADE28_THREADS)
+
+.PHONY: grade28-function grade28-lock grade28-early grade28-floorplan-check grade28-placed-check grade28-views \
+  grade28-views-check grade28-views-check-faults grade28-views-update grade28-checks grade28-checks-faults \
+  grade28-macro-clocks grade28-clock-gates grade28-signoff grade28-signoff-run grade28-image grade28-hold-setup \
+  grade28-own-faults grade28-hold-setup-faults
+
+# Lock, design, bench, coverage and mutants of the 2.1 RTL, for CI
+grade28-function: grade28-source grade28-cases
+	$(G28_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci-grade28-function
+
+grade28-lock:
+	$(G28_SIGNOFF) --only lock --out build/signoff-ci-grade28-lock
+
+grade28-early: grade28-place
+	$(G28_SIGNOFF) --early $(G28_FLOW_DIR)/7_detail.odb
+
+grade28-floorplan-check:
+	FLOW_DIR=$(G28_FLOW_DIR) $(OPENROAD_PYTHON) flow/check_floorplan.py $(G28_FLOW_DIR)/final.odb
+
+grade28-placed-check: grade28-place
+	FLOW_DIR=$(G28_FLOW_DIR) $(OPENROAD_PYTHON) flow/check_floorplan.py $(G28_FLOW_DIR)/7_detail.odb
+
+# Hand-off views by the shared view rules, in the 2.1 folder
+G28_VIEW_MAKE = $(G28_FLOW_MAKE) VIEWS_DIR=$(G28_FLOW_DIR)/views
+
+grade28-views: grade28-flow
+	$(G28_VIEW_MAKE) views
+
+grade28-views-check:
+	$(G28_VIEW_MAKE) views-check
+
+grade28-views-check-faults:
+	$(G28_VIEW_MAKE) views-check-faults
+
+grade28-views-update:
+	@mkdir -p $(G28_SOURCE_DIR)/views
+	cp $(addprefix $(G28_FLOW_DIR)/views/,$(COMMITTED_VIEWS)) $(G28_SOURCE_DIR)/views/
+
+# The project's checks on the 2.1 database, timed with the grade's constraints
+G28_CHECK_ARGS = CHECK_ODB=$(G28_FLOW_DIR)/final.odb CHECK_FLOORPLAN_ODB=$(G28_FLOW_DIR)/2_floorplan.odb \
+  CHECK_SPEF_DIR=build/signoff/txdsp-28g/parasitics CHECK_DIR=build/checks-$(G28) CHECK_RTL="$(G28_RTL)" FUNC_SDC=$(G28_SDC)
+
+grade28-checks: grade28-source
+	$(MAKE) --no-print-directory checks $(G28_CHECK_ARGS)
+
+grade28-checks-faults: grade28-source
+	$(MAKE) --no-print-directory checks-faults $(G28_CHECK_ARGS) CHECK_PLACED_ODB=$(G28_FLOW_DIR)/7_detail.odb \
+	  CHECK_FAULT_DIR=build/checks-faults-$(G28) FLOW_DIR=$(G28_FLOW_DIR)
+
+# Each SRAM clock pin's driver on the 2.1 database
+grade28-macro-clocks: $(G28_FLOW_DIR)/reports/macro_clocks.txt
+
+$(G28_FLOW_DIR)/reports/macro_clocks.txt: $(G28_FLOW_DIR)/final.odb $(LP_SOURCE_DIR)/macro_clocks.py $(LP_SOURCE_DIR)/macro_clocks.tsv
+	$(OPENROAD_PYTHON) $(LP_SOURCE_DIR)/macro_clocks.py $< $(LP_SOURCE_DIR)/macro_clocks.tsv $@.next $(G28_FLOW_DIR)/records/macro_gates.txt
+	@mv $@.next $@
+
+# Clock-gating checks of every gate in both modes at every corner
+grade28-clock-gates:
+	$(MAKE) --no-print-directory lowpower-clock-gates LP_REPORT_DIR=build/checks-$(G28) GATE_ODB=$(G28_FLOW_DIR)/final.odb \
+	  GATE_SPEF=build/signoff/txdsp-28g/parasitics/%.spef GATE_FUNC_SDC=$(G28_SDC)
+
+# The routed picture with the SRAM clock gates marked
+$(G28_FLOW_DIR)/reports/routed_gates.png: $(G28_FLOW_DIR)/reports/macro_clocks.txt eco/swapdone/image.py flow/image.py
+	$(PYTHON_EXE) eco/swapdone/image.py $(G28_FLOW_DIR)/final.def $(G28_FLOW_DIR)/records $@ $(G28_FLOW_DIR)/records/macro_gates.txt
+
+grade28-image: $(G28_FLOW_DIR)/reports/routed_gates.png
+	convert $< -resize 900x -colors 32 PNG8:doc/images/routed-2.1.png
+
+# The whole sign-off of 2.1: its database and views, the command, then the
+# project's checks, the read-back of the views, the SRAM clock pins' drivers,
+# the clock-gating checks and the edge counts
+G28_OWN_CHECKS := grade28-floorplan-check grade28-checks grade28-views-check grade28-macro-clocks grade28-clock-gates \
+  grade28-edges-rtl grade28-gate-edges-rtl grade28-edges-netlist grade28-gate-edges-netlist grade28-saturation \
+  grade28-hold-setup
+
+grade28-signoff: grade28-flow
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) grade28-views NUM_THREADS=4
+	@status=0; \
+	$(MAKE) --no-print-directory grade28-signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(G28_OWN_CHECKS) || status=1; \
+	exit $$status
+
+grade28-signoff-run: grade28-source grade28-cases
+	$(G28_SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/txdsp-28g
+
+# Hold cells on paths under +30 ps of setup at SS, each with the hold path
+# that it delays
+G28_HOLD_SETUP = $(G28_FLOW_DIR)/reports/hold_setup.txt
+
+grade28-hold-setup:
+	@mkdir -p $(G28_FLOW_DIR)/reports
+	HOLD_SETUP_ODB=$(G28_FLOW_DIR)/final.odb HOLD_SETUP_SPEF_DIR=$(G28_HOLD_SETUP_SPEF_DIR) HOLD_SETUP_REPORT=$(G28_HOLD_SETUP) \
+	  FUNC_SDC=$(G28_SDC) FLOW_DIR=$(G28_FLOW_DIR) NUM_THREADS=4 openroad -no_init -threads 4 -exit grade28/hold_setup.tcl
+
+G28_HOLD_SETUP_SPEF_DIR ?= build/signoff/txdsp-28g/parasitics
+
+# The damaged-input runs of the checks and reports that 2.1 adds, one after
+# another, since they share fault copies of the sources
+grade28-own-faults:
+	@status=0; \
+	for target in grade28-edges-faults grade28-edges-faults-released grade28-gate-edges-faults grade28-saturation-faults \
+	    grade28-hold-setup-faults; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# The report must fail when a corner's parasitics are missing.
+grade28-hold-setup-faults:
+	@if $(MAKE) --no-print-directory grade28-hold-setup G28_HOLD_SETUP_SPEF_DIR=$(G28_DIR)/no_such_folder \
+	  G28_HOLD_SETUP=$(G28_DIR)/hold_setup_fault.txt > $(G28_DIR)/hold_setup_fault.log 2>&1; then \
+	  echo "$@: the report ran without parasitics"; \
+	  exit 1; \
+	fi
+	@grep "^MISS hold_setup:" $(G28_DIR)/hold_setup_fault.log

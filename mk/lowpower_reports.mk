@@ -39,6 +39,7 @@ endef
 GATE_ODB ?= build/lowpower/flow/final.odb
 GATE_SPEF ?= build/signoff/txdsp-lowpower/parasitics/%.spef
 GATE_SDC_DIR ?= constraints
+GATE_FUNC_SDC ?= $(GATE_SDC_DIR)/func.sdc
 GATE_DIR = $(LP_REPORT_DIR)/clock_gates
 GATE_SESSIONS = $(foreach mode,func shift,$(foreach corner,SS TT FF,$(GATE_DIR)/$(mode)_$(corner).tsv))
 
@@ -47,7 +48,7 @@ gate_corner = $(word 2,$(subst _, ,$(1)))
 
 $(GATE_DIR)/%.tsv: FORCE
 	$(call report_session,clock_gates,GATE_MODE=$(call gate_mode,$*) GATE_CORNER=$(call gate_corner,$*) GATE_ODB=$(GATE_ODB) \
-	  GATE_SPEF=$(subst %,$(call gate_corner,$*),$(GATE_SPEF)) GATE_SDC=$(GATE_SDC_DIR)/$(call gate_mode,$*).sdc GATE_TABLE=$@)
+	  GATE_SPEF=$(subst %,$(call gate_corner,$*),$(GATE_SPEF)) GATE_SDC=$(if $(filter func,$(call gate_mode,$*)),$(GATE_FUNC_SDC),$(GATE_SDC_DIR)/$(call gate_mode,$*).sdc) GATE_TABLE=$@)
 
 lowpower-clock-gates: $(GATE_SESSIONS)
 	$(call report_verdict,clock_gates,$(GATE_DIR)/verdict.log,GATE_DIR=$(GATE_DIR) GATE_ODB=$(GATE_ODB))

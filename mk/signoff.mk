@@ -42,9 +42,9 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-# CI takes the function checks of 2.0 and its flow to placement. The released
+# CI takes the function checks of 2.1 and its flow to placement. The released
 # releases' function checks run in their sign-off targets and the release run.
-CI_STEPS := lowpower-function lowpower-place lowpower-early lowpower-placed-check
+CI_STEPS := grade28-function grade28-place grade28-early grade28-placed-check
 
 ci:
 	@passed=0; failed=0; \
