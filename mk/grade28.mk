@@ -113,8 +113,8 @@ grade28-checks-faults: grade28-source
 # Each SRAM clock pin's driver on the 2.1 database
 grade28-macro-clocks: $(G28_FLOW_DIR)/reports/macro_clocks.txt
 
-$(G28_FLOW_DIR)/reports/macro_clocks.txt: $(G28_FLOW_DIR)/final.odb $(LP_SOURCE_DIR)/macro_clocks.py $(LP_SOURCE_DIR)/macro_clocks.tsv
-	$(OPENROAD_PYTHON) $(LP_SOURCE_DIR)/macro_clocks.py $< $(LP_SOURCE_DIR)/macro_clocks.tsv $@.next $(G28_FLOW_DIR)/records/macro_gates.txt
+$(G28_FLOW_DIR)/reports/macro_clocks.txt: $(G28_FLOW_DIR)/final.odb lowpower/macro_clocks.py lowpower/macro_clocks.tsv
+	$(OPENROAD_PYTHON) lowpower/macro_clocks.py $< lowpower/macro_clocks.tsv $@.next $(G28_FLOW_DIR)/records/macro_gates.txt
 	@mv $@.next $@
 
 # Clock-gating checks of every gate in both modes at every corner
