@@ -428,3 +428,77 @@ port's clock gated) was reviewed in the same way before any RTL was written.
        arrival at SS for 1.2 and 2.0, and the chain lengths.
      - the locked bench on 2.0's RTL and netlists; the 2.0 models' port
        arcs against 1.2's
+
+The plan of release 2.1 (release 2.0 as a 28 GBd speed grade, clk_dsp at
+857 ps in the same outline and pins) was reviewed in the same way before
+the first layout of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A configuration file named ``txdsp.toml`` fails ``lock``. The check
+       asks a configuration to include the locked limits named after its
+       file as well as those named after its name, so it asks for
+       ``signoff/txdsp.limits.toml`` (960 ps) beside
+       ``signoff/txdsp-28g.limits.toml`` (857 ps), and the first clock
+       entry that matches binds.
+     - serious
+     - The configuration is ``grade28/txdsp-28g.toml``, name
+       ``txdsp-28g``, and includes only ``signoff/txdsp-28g.limits.toml``.
+       Its ``lock`` passed 3 of 3 in the commit that added the limits.
+     - ``lock`` of txdsp-28g in CI (``make grade28-function``) and in the
+       release run
+   * - H2
+     - The starting utilization leaves about 56 um2 of synthesized area
+       for all of closure. 2.0 starts at 52.7%, and the floorplan and
+       utilization checks hold the start within one point of 52%, so an
+       11% shorter synthesis target, duplication in synthesis or a stage of
+       224 flops would make them miss.
+     - serious
+     - A budget of about 6,398 um2 of synthesized cells. The 857 ps target
+       gave a netlist byte-equal to 2.0's, since the flow's ABC script does
+       not read it. The grade maps its multiplies with Booth encoding,
+       6,343.6 um2, and leaves buffering, duplication and sizing to
+       placement repair. No stage was added.
+     - runs grade28-1 and grade28-2; the floorplan check and the
+       ``utilization`` check on the 2.1 databases in CI and the release run
+   * - H3
+     - The released hold ECO skips endpoints with under +100 ps of setup,
+       a reserve set before its settings file is read. At 857 ps most
+       multiply endpoints sit under that, so hold misses there after
+       routing would stay.
+     - minor
+     - The reserve is an option of the ECO (``HOLD_SETUP_RESERVE_PS``),
+       30 ps for the grade and unset for 1.0 to 2.0. Hold cells on paths
+       under +30 ps of setup at SS are listed with the hold path that each
+       one delays.
+     - the 2.1 hold ECO log; ``make grade28-hold-setup``; the sign-off's
+       hold at FF
+   * - H4
+     - The sign-off's window for registers on port paths shrinks with the
+       period (5% of 857 ps, 42.9 ps, for clk_dsp, against 48.0 ps in
+       2.0), and the plan budgeted only the 80 ps skew window while adding
+       late capture.
+     - minor
+     - The window is part of the tree budget. The grade keeps 2.0's tree
+       step and adds no useful skew, so the DAC, framer and scan port
+       registers take none.
+     - the sign-off's ``clocks`` check of txdsp-28g
+   * - H5
+     - The shared flow fixes the synthesis target at 960 ps and the
+       functional SDC by name, so a change in place for 857 ps would
+       rebuild 1.0 to 2.0 differently and fail their record and rebuilt
+       checks.
+     - minor
+     - The functional SDC (``FUNC_SDC``), the synthesis target
+       (``SYNTH_PERIOD_PS``) and the synthesis options (``SYNTH_OPTIONS``)
+       are flow options that 1.0 to 2.0 leave unset. Each adds a line to its
+       stage's input hash only when it is set.
+     - the record rows and rebuilt views of 1.0 to 2.0 in the release run

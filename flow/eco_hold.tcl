@@ -19,9 +19,12 @@ read_spef -corner fast $spef
 # The margin covers the difference seen between this timing and sign-off's
 # (u_equalizer.block[3][6] read +7.9 ps here and -0.3 ps there in final-b).
 set hold_margin 8.0
-# A build may set its own reserve in HOLD_SETUP_RESERVE_PS (the 28 GBd
-# grade, whose multiply endpoints sit under +100 ps); releases 1.0 to 2.0
-# leave it unset.
+if {[info exists ::env(HOLD_MARGIN_PS)] && $::env(HOLD_MARGIN_PS) ne ""} {
+  set hold_margin $::env(HOLD_MARGIN_PS)
+}
+# A build may set its own margin in HOLD_MARGIN_PS and its own reserve in
+# HOLD_SETUP_RESERVE_PS (the 28 GBd grade, whose multiply endpoints sit
+# under +100 ps); releases 1.0 to 2.0 leave both unset.
 set setup_reserve 100.0
 if {[info exists ::env(HOLD_SETUP_RESERVE_PS)] && $::env(HOLD_SETUP_RESERVE_PS) ne ""} {
   set setup_reserve $::env(HOLD_SETUP_RESERVE_PS)

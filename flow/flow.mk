@@ -14,8 +14,11 @@ PYTHON_EXE ?= python3
 FUNC_SDC ?= constraints/func.sdc
 SYNTH_PERIOD_PS ?=
 SYNTH_OPTIONS ?=
+PDN_HOOK ?=
+PLACE_HOOK ?=
+HOLD_MARGIN_PS ?=
 HOLD_SETUP_RESERVE_PS ?=
-export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS SYNTH_OPTIONS HOLD_SETUP_RESERVE_PS
+export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS SYNTH_OPTIONS PDN_HOOK PLACE_HOOK HOLD_MARGIN_PS HOLD_SETUP_RESERVE_PS
 
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(NUM_THREADS) -exit
@@ -96,7 +99,7 @@ $(FLOW_DIR)/3_taps.odb: $(FLOW_DIR)/3_taps.sha256
 
 # 4. Power grid
 $(FLOW_DIR)/4_pdn.sha256: $(FLOW_DIR)/3_taps.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/3_taps.odb flow/pdn.tcl flow/load.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/3_taps.odb flow/pdn.tcl flow/load.tcl $(PDN_HOOK))
 
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.sha256
 	$(call run_step,4_pdn,$(OPENROAD) flow/pdn.tcl)
@@ -116,7 +119,7 @@ FLOW_SPARES ?=
 SPARE_NEAR ?=
 
 $(FLOW_DIR)/6_place.sha256: $(FLOW_DIR)/5_scan.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb $(FUNC_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR))
+	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb $(FUNC_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR) $(PLACE_HOOK))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha256 | $(FLOW_LIBS)
 	$(call run_step,6_1_global_place,$(OPENROAD) flow/global_place.tcl)
@@ -161,7 +164,7 @@ $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 HOLD_ECO_SETTINGS ?=
 
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/10_drt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb $(FUNC_SDC) flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS),$(if $(HOLD_SETUP_RESERVE_PS),HOLD_SETUP_RESERVE_PS=$(HOLD_SETUP_RESERVE_PS)))
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb $(FUNC_SDC) flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS),$(strip $(if $(HOLD_MARGIN_PS),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(if $(HOLD_SETUP_RESERVE_PS),HOLD_SETUP_RESERVE_PS=$(HOLD_SETUP_RESERVE_PS))))
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_eco_extract,$(OPENROAD) flow/eco_extract.tcl)

@@ -47,6 +47,13 @@ add_pdn_stripe -grid sram_narrow -layer M5 -width 0.504 -spacing 0.192 -pitch 1.
 add_pdn_connect -grid sram_narrow -layers {M4 M5}
 add_pdn_connect -grid sram_narrow -layers {M5 M6}
 
+
+# A build may name a script that adds to these grids (PDN_HOOK, the 28 GBd
+# grade's straps over the narrow register files); releases 1.0 to 2.0 leave
+# it unset.
+if {[info exists ::env(PDN_HOOK)] && $::env(PDN_HOOK) ne ""} {
+  source $::env(PDN_HOOK)
+}
 pdngen
 
 # The kit gives M8 and M9 no resistance, which the drop analysis needs.

@@ -7,6 +7,12 @@ estimate_parasitics -placement
 
 buffer_ports
 repair_design
+
+# A build may name a script that moves cells after repair (PLACE_HOOK, the
+# 28 GBd grade's macro buffers); releases 1.0 to 2.0 leave it unset.
+if {[info exists ::env(PLACE_HOOK)] && $::env(PLACE_HOOK) ne ""} {
+  source $::env(PLACE_HOOK)
+}
 connect_supplies
 
 report_design_area

@@ -12,7 +12,7 @@ G28_SOURCE_DIR := $(G28)
 G28_DIR := build/$(G28)
 G28_SRC := $(G28_DIR)/src
 G28_BASE_SRC := build/lowpower/src
-G28_FLOW_DIR := $(G28_DIR)/flow
+G28_FLOW_DIR ?= $(G28_DIR)/flow
 G28_PATCHES := $(sort $(wildcard $(G28_SOURCE_DIR)/*.patch))
 G28_DESIGN := $(G28_SOURCE_DIR)/design.json
 G28_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(G28_DESIGN)"))["files"]))')
@@ -25,13 +25,17 @@ GRADE28_THREADS := 7
 G28_SIGNOFF = signoff run $(G28_CONFIG) -j $(SIGNOFF_JOBS)
 G28_FLOW_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(G28_FLOW_DIR) DESIGN_JSON=$(G28_DESIGN) \
   FUNC_SDC=$(G28_SDC) SYNTH_PERIOD_PS=$(G28_SYNTH_PERIOD_PS) SYNTH_OPTIONS=$(G28_SYNTH_OPTIONS) \
-  HOLD_SETUP_RESERVE_PS=$(G28_HOLD_SETUP_RESERVE_PS) \
+  PDN_HOOK=$(G28_SOURCE_DIR)/pdn_narrow.tcl PLACE_HOOK=$(G28_SOURCE_DIR)/macro_buffers.tcl \
+  HOLD_MARGIN_PS=$(G28_HOLD_MARGIN_PS) HOLD_SETUP_RESERVE_PS=$(G28_HOLD_SETUP_RESERVE_PS) \
   FLOW_SPARES=eco/polarity/spares.py SPARE_NEAR=lowpower/spare_near.txt HOLD_ECO_SETTINGS=$(G28_SOURCE_DIR)/hold_eco.tcl
 
 G28_SYNTH_PERIOD_PS := 857
 
 # Booth-encoded multiplies: the equalizer's products had 24 cell stages
 G28_SYNTH_OPTIONS := -booth
+# Hold ECO: 2.0's margin of 8.0 ps left 7.998 ps at FF in run grade28-2, and
+# the multiply endpoints keep 30 ps of setup
+G28_HOLD_MARGIN_PS := 9
 G28_HOLD_SETUP_RESERVE_PS := 30
 
 .PHONY: grade28-source grade28-flow grade28-place grade28-synth
@@ -134,7 +138,7 @@ grade28-image: $(G28_FLOW_DIR)/reports/routed_gates.png
 # the clock-gating checks and the edge counts
 G28_OWN_CHECKS := grade28-floorplan-check grade28-checks grade28-views-check grade28-macro-clocks grade28-clock-gates \
   grade28-edges-rtl grade28-gate-edges-rtl grade28-edges-netlist grade28-gate-edges-netlist grade28-saturation \
-  grade28-hold-setup
+  grade28-hold-setup grade28-closure
 
 grade28-signoff: grade28-flow
 	$(MAKE) --no-print-directory -j$(VIEW_JOBS) grade28-views NUM_THREADS=4
@@ -162,7 +166,7 @@ G28_HOLD_SETUP_SPEF_DIR ?= build/signoff/txdsp-28g/parasitics
 grade28-own-faults:
 	@status=0; \
 	for target in grade28-edges-faults grade28-edges-faults-released grade28-gate-edges-faults grade28-saturation-faults \
-	    grade28-hold-setup-faults; do \
+	    grade28-hold-setup-faults grade28-closure-faults; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status

@@ -53,3 +53,41 @@ design area             10,809 um2, 58%
 The clock tree and its settings are 2.0's. No useful skew was added, since
 the Booth mapping closed the gap that the skew had left open. The database
 went on to the views and the sign-off command.
+
+Sign-off and own checks
+-----------------------
+
+``make -j3 grade28-views NUM_THREADS=4``, ``make grade28-views-update`` and
+``make grade28-signoff-run SIGNOFF_FLAGS=--record`` (the run with
+``--release`` as well stopped at once, since the command records only
+outside a release). The command failed on one check::
+
+  FAIL  ir           1 of 2 items passed, 600 s
+        fail drop/VDD: 3.0466 % (at most 3), 21.3 mV at u_fft.u_pipeline.u_pair0_second.u_line.g_macro.g_32.u_ram.u_macro (74.968, 10.704)
+  SIGNOFF FAIL txdsp-28g (not signed off): 30 passed; failed: ir; not applicable: antenna, levels, record
+
+It wrote the 16 record rows of txdsp-28g into ``runs/signoff.csv``.
+
+=============================  ===============================
+figure                         grade28-2
+=============================  ===============================
+setup, SS func                 +21.8 ps
+hold, FF                       +7.998 ps
+power at the workload (TT)     111.24 mW (SRAMs 80.44)
+IR drop VDD                    3.05% (bar 3%)
+placed cells                   52,973
+clock skew (sign-off)          46 ps
+=============================  ===============================
+
+The own checks passed on this database (``make grade28-checks``: 7 of 7,
+``grade28-views-check``: 8 of 8, ``grade28-clock-gates``, the edge counts
+on its netlist) but for the floorplan check::
+
+  MISS u_reorder.g_macro\[0\].u_bins.u_macro has its pins east, but 120 of its cells lie behind it and 116 in front
+
+2.0 passed it with 127 in front and 121 behind. The difference is the two
+write-mask buffers of reorder bank 0 (BUFx10, 22 and 23 mask pins each),
+which repair placed beside their driver, west of the macro, so that each
+mask wire crossed it. Three findings went into the next run, grade28-4: the
+drop, the mask buffers and the hold margin of 0.002 ps under the
+project's +8.0 ps.
