@@ -7,6 +7,132 @@ Every figure below names the run that made it. Runs are listed in the run
 table of ``runs/``, and the release's run is release-1.0, made from commit
 6187299.
 
+28 GBd grade (release 2.1)
+--------------------------
+
+Release 2.1 is release 2.0 laid out again for a 28 GBd transmitter, with
+clk_dsp and clk_half faster and everything else as in 2.0
+(:doc:`release_notes`). Its figures are from run release-2.1, made from
+commit 586b98b, whose sign-off commands passed for 1.0 to 2.1
+together. A 25 GBd transmitter takes release 2.0, and a 28 GBd transmitter
+release 2.1, in the same place on the chip.
+
+The clocks in the functional mode are below. clk_half is still clk_dsp
+divided by two with rising edges aligned, and the scan-shift mode still runs
+every clock at up to 100 MHz.
+
+=========  ========  ========  ======================================
+clock      2.0       2.1       source
+=========  ========  ========  ======================================
+clk_dsp    960 ps    857 ps    transmit PLL, symbol rate / 24
+clk_half   1,920 ps  1,714 ps  clk_dsp divided by two
+clk_rx     1,280 ps  1,280 ps  receiver clock recovery, asynchronous
+clk_apb    10 ns     10 ns     asynchronous
+=========  ========  ========  ======================================
+
+Each port keeps its share of its clock's period, counted from the mean
+clock arrival at the block's registers, so the outside time shrinks with
+clk_dsp and clk_half (:doc:`specification`, Port budgets at 28 GBd):
+
+==================================  =========  =====  ==========  ==========
+ports                               clock      share  2.0 (ps)    2.1 (ps)
+==================================  =========  =====  ==========  ==========
+``fr_*``                            clk_half   45%    864         771.3
+``dac_*``                           clk_dsp    50%    480         428.5
+``fb_*``                            clk_rx     40%    512         512
+``apb_*``                           clk_apb    40%    4,000       4,000
+``scan_in``, ``scan_out`` [4:0]     clk_dsp    40%    384         342.8
+``scan_in``, ``scan_out`` [5]       clk_half   40%    768         685.6
+``scan_in``, ``scan_out`` [6]       clk_rx     40%    512         512
+``scan_in``, ``scan_out`` [7]       clk_apb    40%    4,000       4,000
+==================================  =========  =====  ==========  ==========
+
+In the shift mode every port keeps 40% of 10 ns, as in 2.0. The driver and
+load are those of every release (BUFx4_ASAP7_75t_R, 10 fF).
+
+Each clock's mean arrival at the registers at SS, in the functional mode,
+from the sign-off command:
+
+==========  ==================  ========================
+clock       2.0 (release-2.0)   2.1 (release-2.1)
+==========  ==================  ========================
+clk_dsp     247.6 ps            245.5 ps
+clk_half    243.6 ps            241.9 ps
+clk_rx      137.9 ps            137.6 ps
+clk_apb     217.9 ps            227.9 ps
+==========  ==================  ========================
+
+A top whose tree was balanced to 2.0's arrivals moves by those differences.
+The skew over the clk_dsp and clk_half sinks together is 56 ps
+at SS (limit 80 ps, 2.0: 57 ps) and the largest insertion delay
+287 ps (limit 350 ps, 2.0: 290 ps), from ``make
+grade28-checks``. The sign-off command's own skew figure is
+49 ps (2.0: 50 ps) and the slew at the clock pins at TT
+33.4 ps (2.0: 30.1 ps).
+
+For the top level:
+
+* The ports, pins, pin layers, pin order and outline are 2.0's, held by the
+  sign-off's ``frozen`` check against the 2.0 database, and the abstract
+  ``grade28/views/txdsp.lef`` equals 2.0's byte for byte. The supplies are
+  the same 14 M9 straps a rail. Inside the block, M7 straps over the three
+  32x46 register files were added to the grid.
+* Registers, ID and SWAP_STATUS are 2.0's, and with ``scan_en`` and
+  ``scan_mode`` at 0 every functional port carries what 2.0 carries in every
+  cycle. The latency is 560 clk_dsp cycles as in 2.0, which is 479.9 ns at
+  857 ps, with a block every 128 cycles and no spread between engines.
+* The timing models are for 857 ps and 1,714 ps. ``grade28/views/`` holds
+  the functional models at SS, TT and FF with their early twins, read as::
+
+    read_liberty -max grade28/views/txdsp_func_SS.lib
+    read_liberty -min grade28/views/txdsp_func_SS_min.lib
+
+  Their port arcs moved against 2.0's with the new placement and tree, so
+  the top is timed again with them. ``make grade28-views`` writes the whole
+  set of views (the list under Views) into ``build/grade28/flow/views/``,
+  and the sign-off's ``rebuilt`` check holds the committed files equal to
+  the rebuilt ones.
+* The reset bound of rst_dsp_n and rst_half_n is one clk_half period,
+  1,714 ps. At the top it becomes::
+
+    set_max_delay -ignore_clock_latency 1714 -from [get_cells u_reset/dsp_n_reg] \
+      -to [get_pins u_txdsp/rst_dsp_n]
+    set_false_path -hold -to [get_pins u_txdsp/rst_dsp_n]
+
+  rst_rx_n keeps 1,280 ps and rst_apb_n 10 ns. The minimum reset lengths
+  are those under Resets.
+* Setup is +10.6 ps at SS in the functional mode and
+  +4,980.5 ps in the shift mode, and hold +8.47 ps at
+  worst (FF), in both modes at SS, TT and FF with 5% OCV. The
+  sign-off command's notes on closing report hold inside a block 4 to 6 ps
+  worse in a top's flat timing than in the block alone, so the top should
+  time the block's ports flat, from the netlist and SPEF.
+* Scan: eight chains in the same clocks as before, stitched again in the
+  new placement, so ``scan_out`` and the chain lengths differ and 2.0's
+  patterns do not apply. ``txdsp_chains.txt`` of the 2.1 views lists them.
+* Power at the workload is 111.26 mW at TT with clk_dsp at 857 ps,
+  against 104.15 mW for 2.0 at 960 ps. The block's static drop was
+  1.80% on VDD and 1.83% on VSS with 3 mW in every SRAM
+  (2.0: 2.84% and 2.16%).
+* 767 spare cells are placed for later metal-only changes.
+
+Hold-fixing cells from ``make grade28-checks`` by launch and capture clock,
+split into paths that start or end at an SRAM pin (macro) and the rest
+(flop):
+
+=========================  ======  =========  ======  =========  ========
+launch -> capture          SRAM    SRAM um2   flop    flop um2   share %
+=========================  ======  =========  ======  =========  ========
+clk_apb -> clk_apb              0       0.00       4       0.41      0.01
+clk_dsp -> clk_dsp            375      37.97     491      45.61      1.18
+clk_half -> clk_dsp             0       0.00       1       0.06      0.00
+clk_half -> clk_half           78       7.79      64       5.22      0.18
+clk_rx -> clk_rx               37       3.78      34       3.38      0.10
+=========================  ======  =========  ======  =========  ========
+
+In all, 1,084 hold cells, 1.47% of the standard-cell
+area (2.0: 1,002 cells, 1.40%).
+
 Release 2.0
 -----------
 

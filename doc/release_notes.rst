@@ -1,6 +1,296 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 as a 28 GBd speed grade. Each engine still takes
+every 64th block in a slot of 128 clk_dsp cycles, so clk_dsp follows the
+symbol rate to 28 GBd / 24 and clk_half follows clk_dsp. The 2.0 RTL is laid
+out again for those clocks in 2.0's outline, with 2.0's ports, pins and pin
+order, as a drop-in replacement for the 2.0 top at the faster grade.
+Releases 1.0 to 2.0 stay buildable and signed off from the same checkout,
+and ``make -j4 release`` signs off all five in one run. Run release-2.1, from
+a fresh clone at commit 586b98b, gave SIGNOFF PASS for all five
+configurations at the release bars and exited 0 after 2 h 19 min, with
+every own check, read-back and damaged-input run passed
+(``runs/release-2.1.rst``). The 2.1 figures below are that run's, and the
+2.0 figures those of run release-2.0.
+
+The change
+~~~~~~~~~~
+
+clk_dsp goes from 960 ps to 857 ps and clk_half from 1,920 ps to 1,714 ps.
+clk_rx (1,280 ps) and clk_apb (10 ns) keep their periods, because the
+receiver's clock recovery and the host do not follow the symbol rate, and
+the shift mode keeps every clock at 100 MHz. Setup uncertainty stays 3% of
+each period and hold uncertainty 8 ps (:doc:`specification`, 28 GBd grade
+(release 2.1)).
+
+Before any change, run measure-2.1 timed the 2.0 layout with the grade's
+constraints. All 138 failing paths were in the equalizer and the forward
+transform, all but four in their multiply pipelines, and each had the launch
+net's fanout or the clock skew as its main cause, never the logic depth (see
+Timing at 857 ps below). Each change names the report that called for it:
+
+- RTL: none. ``make grade28-source`` copies 2.0's RTL (1.2's with
+  ``lowpower/rtl.patch``) into ``build/grade28/src``, where a patch of the
+  grade would go on top, and the grade has none. No failing path in
+  measure-2.1 had logic depth as its largest part, and with a lightly loaded
+  launch (72.7 ps) and no clock skew the logic of every one of them would
+  have fit the cycle with 6 ps or more to spare. No stage was moved or
+  added, so the latency stays 560 cycles.
+- Constraints: ``constraints/func_28g.sdc`` is 2.0's ``func.sdc`` with the
+  two periods changed. The port budgets, the crossing bounds and the reset
+  bounds follow the period variables (:doc:`specification`, Port budgets at
+  28 GBd, and Crossing and reset bounds at 28 GBd). ``constraints/shift.sdc``
+  is unchanged.
+- Synthesis: the 857 ps target (``SYNTH_PERIOD_PS``) gave a netlist
+  byte-equal to 2.0's, since the flow's ABC script maps for delay without
+  reading it (run grade28-1). That layout reached -21.1 ps after the tree and
+  -55.8 ps after global routing, and we stopped it there. Its worst path ran
+  through 24 SLVT cells of an array multiply in the equalizer, 777 ps of data
+  path with no room left for skew. 2.1 therefore maps its multiplies with
+  Booth encoding (``SYNTH_OPTIONS=-booth``), which gained 82 ps and 96 ps on
+  the equalizer's product registers before placement (table below) for
+  3.4 um2 more cell area. At 6,343.6 um2 the netlist stays inside the budget
+  of about 6,398 um2 that keeps the starting utilization within one point of
+  52% in the frozen outline (review item H2).
+- Floorplan: the outline, bands, keep-outs and pins are 2.0's. The shared
+  floorplan script sizes each band from its units' synthesized area, so the
+  macros sit where it puts them for the Booth netlist, shifted with the
+  units' areas from their 2.0 places. No setting of the floorplan changed.
+- Clock tree: 2.0's tree step and settings, each gated SRAM pin on its own
+  gate, and no useful skew. In measure-2.1, 127 of the 138 failing paths had
+  a clock skew part (median +26.0 ps), most of it the 5% derate below the
+  paths' common point rather than the tree's own skew. The Booth mapping
+  closed the gap that the skew had left open (run grade28-2). The DAC,
+  framer and scan port registers therefore take no skew against the
+  sign-off's window around the mean arrival, which shrinks to 5% of the
+  period, 42.9 ps for clk_dsp (review item H4).
+- Power grid: M7 straps over the three 32x46 register files
+  (``PDN_HOOK=grade28/pdn_narrow.tcl``). The core's M7 straps are 10.8 um
+  apart, and none crosses a 32x46, which is 6.08 um wide, so each of these
+  macros reached M7 only along the narrow M6 straps. The sign-off of run
+  grade28-2 found VDD 3.05% at the forward transform's 32x46, over the 3%
+  limit. Each of the three macros now has two M7 straps a rail, 0.544 um
+  wide and joined to M6 and M8, and a scratch drop analysis of the
+  grade28-2 layout with them gave 1.80% at worst. Their cost in routing is
+  2.18 um of the 6.08 um width on M7 over each of the three macros, and no
+  M7 track elsewhere.
+- Placement: a step after placement repair
+  (``PLACE_HOOK=grade28/macro_buffers.tcl``) moves each fan-out buffer or
+  inverter that sits behind an SRAM and drives only that SRAM's pins, four
+  or more of them, to the SRAM's pin side, beyond the halo at the mean
+  height of its loads, and detailed placement legalizes it. Repair places
+  such a buffer beside its driver, and in run grade28-2 the two write-mask
+  buffers of reorder bank 0 landed behind the macro, so the floorplan check
+  missed on it with 120 of its cells behind it and 116 in front. The step
+  moves those two buffers.
+- Hold ECO: a margin of 9 ps (``HOLD_MARGIN_PS``), because 2.0's 8.0 ps
+  left +7.998 ps at FF in run grade28-2, and a setup reserve of 30 ps
+  (``HOLD_SETUP_RESERVE_PS``). The released ECO skips endpoints with under
+  +100 ps of setup, and at 857 ps most multiply endpoints sit under that
+  (review item H3). With the 30 ps reserve the ECO of grade28-2 put 80 delay
+  cells in front of pins and skipped none. ``make grade28-hold-setup`` lists
+  each hold cell on a path under +30 ps of setup at SS with the hold path
+  that it delays. The other settings of the ECO are 2.0's.
+- Sizing and density: no setting changed. Placement repair swaps cells to
+  SLVT where the slack asks for it, as in 2.0 (22 buffers and 26 swaps on 34
+  endpoints in grade28-2), and 2.1 ends at 19.6% SLVT against 17.8%
+  in 2.0.
+
+The synthesized netlist with 2.0's mapping and with Booth encoding, timed at
+SS with ideal clocks and no wires (run grade28-2):
+
+=====================  ============  ============
+worst endpoint group   2.0 mapping   Booth
+=====================  ============  ============
+u_equalizer.high_7     +43.6 ps      +125.3 ps
+u_equalizer.low_6      +42.4 ps      +138.5 ps
+u_equalizer.high_im_8  +58.7 ps      +170.3 ps
+u_equalizer.low_re_8   +63.8 ps      +178.8 ps
+u_equalizer.out_re     +81.1 ps      +171.6 ps
+u_fft.u_pipeline       +152.4 ps     +180.4 ps
+=====================  ============  ============
+
+Each option above (``FUNC_SDC``, ``SYNTH_PERIOD_PS``, ``SYNTH_OPTIONS``,
+``PDN_HOOK``, ``PLACE_HOOK``, ``HOLD_MARGIN_PS``,
+``HOLD_SETUP_RESERVE_PS``) belongs to the shared scripts and is left unset
+by 1.0 to 2.0. Unset, an option leaves its stage and the stage's input hash
+as released, so 1.0 to 2.0 rebuild as they were (review item H5), and their
+record rows and rebuilt views in release-2.1 judge that. The views and the
+project's checks read the grade's constraints through ``FUNC_SDC`` too.
+
+Two function checks were added for the gaps that 2.0 left (run edges-2.1).
+The edge counts run over the locked case ``feedback``, which loads
+coefficient bank 1 and swaps to it, as well as over the workload, so a gate
+enable stuck at 0 on bank 1 is seen. The project's saturation case
+(``grade28/cases/saturation``) drives the equalizer's sum past 12 bits at
+bins 0 and 32 and joins the bench's ``apb`` run. The configuration
+``txdsp-28g`` holds a fault for each, beside the SRAM clock pin query's.
+
+Timing at 857 ps
+~~~~~~~~~~~~~~~~
+
+The 2.0 layout, timed with the grade's constraints and 2.0's extracted
+parasitics, was -74.5 ps at SS in the functional mode, with 138 failing
+endpoints and a TNS of -4,332.2 ps, all register to register in clk_dsp, 110
+in the equalizer and 28 in the forward transform (run measure-2.1). Hold,
+the crossings, the ports and the SRAM reads did not fail, and the shift mode
+kept 2.0's figures. We split each path's shortfall into launch fanout, clock
+skew and logic depth. Launch fanout was the main cause on 116 paths and
+clock skew on 22, and the logic depth part was negative on every one. The
+worst paths by register pair:
+
+=============================================  ========  =============
+launching -> capturing registers               worst     main cause
+=============================================  ========  =============
+equalizer high_byte_6 -> high_7 (products)     -74.5 ps  launch fanout
+equalizer sample -> high_7 (products)          -67.0 ps  launch fanout
+equalizer sample -> low_6 (products)           -66.1 ps  launch fanout
+equalizer coefficients_5 -> low_6 (products)   -65.3 ps  launch fanout
+equalizer high_7 -> high_im_8 (sum)            -57.1 ps  clock skew
+equalizer low_re_8 -> out_re (total, limit)    -47.2 ps  clock skew
+fft twiddle_im -> partial_im (pair 0 twiddle)  -34.0 ps  launch fanout
+=============================================  ========  =============
+
+The worst path's launch register drives a buffer with 51 loads, and its
+capture clock is 44 ps ahead of its launch clock as timed. The flow's own
+setup at SS through the layouts that followed:
+
+======================  ==========  ==========
+stage                   grade28-1   grade28-2
+======================  ==========  ==========
+detailed placement      +14.0 ps    +20.0 ps
+clock tree              -21.1 ps    +10.4 ps
+global route            -55.8 ps    +2.8 ps
+routed, extracted       stopped     +21.8 ps
+======================  ==========  ==========
+
+Run grade28-2, with the Booth mapping, routed with no violations. Its hold
+(+7.998 ps at FF), its VDD drop (3.05%) and the floorplan check at reorder
+bank 0 led to the hold margin, the M7 straps and the macro buffer step
+above. The final layout of 2.1 has all of them, and its worst paths, as
+``runs/closure-2.1.rst`` gives them, are:
+
+=============================================  ========  =====================  =====================
+group (closure-2.1)                            worst     start                  cause
+=============================================  ========  =====================  =====================
+u_fft.u_pipeline.u_pair0_twiddle.partial_re    +10.6 ps  twiddle_im[10]         launch fanout (70)
+u_equalizer.low_6                              +11.4 ps  coefficients_5[36]     launch fanout (55)
+u_fft.u_pipeline.u_pair0_twiddle.partial_im    +24.3 ps  terms[351]             launch fanout (77)
+u_equalizer.high_7                             +24.6 ps  high_byte_6[1][0]      launch fanout (52)
+=============================================  ========  =====================  =====================
+
+These are the four groups under +30 ps, 20 endpoints in all, none failing.
+Each launching flop drives a buffer with the load count given, and each
+capture clock arrives 38 to 53 ps ahead of its launch clock. The grade28-4
+layout that run release-2.1 rebuilt byte for byte lost 11.2 ps against
+grade28-2 on the forward transform's twiddle products, whose launch leaf
+sits behind a long wire; the three changes after grade28-2 do not touch
+them.
+
+Setup in run release-2.1 is +10.6 ps at SS in the functional mode
+and +4,980.5 ps in the shift mode, and hold is +8.47 ps
+at worst (FF).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The bench's workload runs with clk_dsp at 857 ps for this grade, the
+design file's period, so the same work takes 11% less time. The sign-off's
+power at TT over the workload:
+
+============================  ==========  ===================
+group (mW)                    2.0         2.1
+============================  ==========  ===================
+SRAMs                         76.81       80.44
+clock network                 7.52        8.22
+registers                     9.89        10.93
+logic                         9.93        11.66
+total                         104.15      111.26
+of which leakage              1.94        1.95
+============================  ==========  ===================
+
+42.0 mW of each SRAM figure is the specification's fixed 3 mW per SRAM, and
+leakage does not follow the clock. If the rest of 2.0's power grew with the
+clock, 2.0 would draw (104.15 - 42.0 - 1.94) x 960 / 857 + 42.0 + 1.94 =
+111.4 mW at 857 ps. 2.1's figure is to be read against that, and against
+the goal of 120 mW. The views are typical only, so every power figure is an
+estimate at TT.
+
+The static drop with 3 mW in every SRAM, fed at the M9 straps:
+
+=========  ==========  ===================
+rail       2.0         2.1
+=========  ==========  ===================
+VDD        2.84%       1.80%
+VSS        2.16%       1.83%
+=========  ==========  ===================
+
+Compatibility
+~~~~~~~~~~~~~
+
+- The ports, pins, pin layers, pin order and outline are 2.0's, held by the
+  sign-off's ``frozen`` check against the 2.0 database. The committed
+  abstract ``grade28/views/txdsp.lef`` equals ``lowpower/views/txdsp.lef``
+  byte for byte, since the abstract carries only the outline, the pins, the
+  obstructions over the whole outline and the M9 supply pins.
+- With ``scan_en`` and ``scan_mode`` at 0, every functional port of 2.1
+  equals 2.0 in every cycle. Registers, ID (0x03 in [15:8]) and
+  SWAP_STATUS are 2.0's, so software cannot tell the two apart, and the
+  chip's revision register tells the grades apart.
+- The latency stays 560 clk_dsp cycles, which is 479.9 ns at 857 ps against
+  537.6 ns in 2.0. The block slot stays 128 cycles and the spread 0.
+- Each clock's mean arrival at the registers at SS (sign-off, func mode):
+
+  =========  ==================  ========================
+  clock      2.0 (release-2.0)   2.1 (release-2.1)
+  =========  ==================  ========================
+  clk_dsp    247.6 ps            245.5 ps
+  clk_half   243.6 ps            241.9 ps
+  clk_rx     137.9 ps            137.6 ps
+  clk_apb    217.9 ps            227.9 ps
+  =========  ==================  ========================
+
+- The timing models are new and are for 857 ps and 1,714 ps. They are
+  written with ``constraints/func_28g.sdc`` from the 2.1 layout, and their
+  port arcs moved with the new placement and tree. A top must time 2.1 with
+  the models in ``grade28/views/``. 2.0's models stay those of the 960 ps
+  grade.
+- The chains are stitched again in the new placement, so ``scan_out`` and
+  the chain lengths differ and 2.0's test patterns do not apply. The chain
+  description is ``txdsp_chains.txt`` of the 2.1 views.
+- The reset bound of rst_dsp_n and rst_half_n is one clk_half period,
+  1,714 ps in place of 1,920 ps. The minimum reset lengths are 2.0's.
+
+Weaknesses of 2.1
+~~~~~~~~~~~~~~~~~
+
+- Hold is +8.47 ps at FF, against 2.0's +8.05 ps. The
+  sign-off command's notes on closing report hold inside a block 4 to 6 ps
+  worse in a top's flat timing than in the block alone.
+- Coverage of 100.0% of lines and
+  100.0% of branches rests on the project's own
+  saturation case. The locked cases alone reach 99.6% of lines (963 of 967)
+  and 99.4% of branches, as in 2.0. The case clips only bins 0 and 32 with
+  B = 0, so a bin clipped through its partner's B term is not reached (run
+  edges-2.1).
+- The mutant counts are 26/30 and 20/20. The two mutants of 2.0 that hold a
+  clock gate open through its test enable still survive the bench, and the
+  project's edge counts catch both (run gate-edges).
+- Setup is +10.6 ps at SS, 0.6 ps over the grade's own bound of +10 ps.
+  The four groups under +30 ps are the products listed above, each behind a
+  heavily loaded operand buffer and an early capture clock.
+- The record rows that run release-2.1 compared against came from the
+  development run grade28-2 (setup +21.8 ps, 11.2 ps from the release's,
+  inside the tolerance of 17.1 ps). They have since been written again from
+  run grade28-4, whose database is byte-equal to the release run's.
+- Everything listed for 2.0 about the SRAM views, the extraction rules and
+  the models holds. An SRAM read at SS with the derate of the typical view
+  (240 ps) is 28% of the 857 ps cycle.
+
 Release 2.0
 -----------
 

@@ -952,24 +952,26 @@ and 2 fF of wire, more than any of these nets has in 2.0's extracted layout
 at SS. The worse of the two data edges is taken, and the path below is the
 clock-to-Q delay, the inverter and the setup time together.
 ``grade28/settling.py`` prints these figures from the Liberty, for the cells
-of 2.0's final netlist and the periods of both functional constraint files:
+of each release's final netlist (the ``txdsp.v`` view) and the period of its
+functional constraint file. The 2.1 figures are from the netlist of run
+release-2.1, whose sizing differs from 2.0's on a few of these nets:
 
-===============================  ========  =========  =============  =============
-synchronizer                     clock     path (ps)  settling, 2.0  settling, 2.1
-                                                      (ps)           (ps)
-===============================  ========  =========  =============  =============
-FIFO write pointer (6 bits)      clk_dsp   141.7      789.5          689.5
-FIFO write side's acknowledge    clk_dsp   141.7      789.5          689.5
-register request                 clk_dsp   142.6      788.6          688.7
-reset (rst_dsp_n, rst_half_n)    clk_dsp   138.4      792.8          692.8
-register request                 clk_half  141.7      1,720.7        1,520.8
-reset (rst_half_n, rst_dsp_n)    clk_half  138.4      1,724.0        1,524.1
-FIFO read pointer (6 bits)       clk_rx    141.7      1,099.9        1,099.9
-register request                 clk_rx    141.7      1,099.9        1,099.9
-reset (rst_rx_n, rst_dsp_n)      clk_rx    138.4      1,103.2        1,103.2
-acknowledges, domain resets      clk_apb   141.7      9,558.3        9,558.3
-reset (rst_apb_n)                clk_apb   138.4      9,561.6        9,561.6
-===============================  ========  =========  =============  =============
+===============================  ========  =========  =============  =========  =============
+synchronizer                     clock     path, 2.0  settling, 2.0  path, 2.1  settling, 2.1
+                                           (ps)       (ps)           (ps)       (ps)
+===============================  ========  =========  =============  =========  =============
+FIFO write pointer (6 bits)      clk_dsp   141.7      789.5          142.6      688.7
+FIFO write side's acknowledge    clk_dsp   141.7      789.5          141.7      689.5
+register request                 clk_dsp   142.6      788.6          141.7      689.5
+reset (rst_dsp_n, rst_half_n)    clk_dsp   138.4      792.8          138.4      692.8
+register request                 clk_half  141.7      1,720.7        141.7      1,520.8
+reset (rst_half_n, rst_dsp_n)    clk_half  138.4      1,724.0        138.4      1,524.1
+FIFO read pointer (6 bits)       clk_rx    141.7      1,099.9        141.7      1,099.9
+register request                 clk_rx    141.7      1,099.9        139.6      1,102.0
+reset (rst_rx_n, rst_dsp_n)      clk_rx    138.4      1,103.2        138.4      1,103.2
+acknowledges, domain resets      clk_apb   141.7      9,558.3        141.7      9,558.3
+reset (rst_apb_n)                clk_apb   138.4      9,561.6        138.4      9,561.6
+===============================  ========  =========  =============  =========  =============
 
 At 857 ps every clk_dsp synchronizer keeps at least 688.7 ps, 100 ps less
 than in 2.0 and still more than eight times the first stage's clock-to-Q

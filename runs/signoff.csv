@@ -18,19 +18,19 @@ txdsp,wire_length_um,245900
 txdsp-28g,bench_block_cycles,128
 txdsp-28g,bench_latency_cycles,560
 txdsp-28g,bench_latency_spread_cycles,0
-txdsp-28g,cell_area_um2,7174.76
+txdsp-28g,cell_area_um2,7178.99
 txdsp-28g,core_area_um2,18736.8
 txdsp-28g,die_area_um2,20288.6
 txdsp-28g,excepted_endpoints,2644
 txdsp-28g,exceptions,34
-txdsp-28g,hold_slack_ns,0.007998
+txdsp-28g,hold_slack_ns,0.008473
 txdsp-28g,max_delays_ns,13.851
 txdsp-28g,period_ns,0.857
-txdsp-28g,power_mw,111.237
-txdsp-28g,setup_slack_ns,0.021776
+txdsp-28g,power_mw,111.258
+txdsp-28g,setup_slack_ns,0.010589
 txdsp-28g,synth_cells,51241
 txdsp-28g,timed_endpoints,26181
-txdsp-28g,wire_length_um,254486
+txdsp-28g,wire_length_um,254440
 txdsp-lowpower,bench_block_cycles,128
 txdsp-lowpower,bench_latency_cycles,560
 txdsp-lowpower,bench_latency_spread_cycles,0

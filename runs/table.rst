@@ -319,3 +319,80 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,150
      - 52,531
      - :doc:`release-2.0`
+   * - measure-2.1
+     - 12
+     - the 2.0 layout timed at 857 ps (STA only): 138 failing endpoints, all in the equalizer and forward-transform multiplies
+     - -74.5
+     - -4,332.2
+     - +8.05 / 0
+     - 
+     - 
+     - 
+     - 
+     - :doc:`measure-2.1`
+   * - grade28-1
+     - 12
+     - the 2.0 flow at 857 ps, stopped after global routing
+     - -55.8
+     - -784.4
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - :doc:`grade28-1`
+   * - grade28-2
+     - 12
+     - Booth-encoded multiplies, routed and signed off with --record: VDD drop 3.05% and a floorplan-check miss
+     - +21.8
+     - 0
+     - +7.998 / 0
+     - 0
+     - 0
+     - 7,175
+     - 52,973
+     - :doc:`grade28-2`
+   * - edges-2.1
+     - 12
+     - edge counts over the bank-1 case and the saturation case, with their faults, on the 2.1 RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`edges-2.1`
+   * - grade28-4
+     - 12
+     - M7 straps over the narrow register files, mask buffers at their pin side, hold ECO margin 9 ps: SIGNOFF PASS with --record
+     - +10.6
+     - 0
+     - +8.47 / 0
+     - 0
+     - 0
+     - 7,179
+     - 53,043
+     - :doc:`grade28-4`
+   * - closure-2.1
+     - 12
+     - the 2.1 layout timed at 857 ps against its sign-off, endpoint groups under +30 ps with their causes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`closure-2.1`
+   * - release-2.1
+     - 12
+     - make -j4 release from one clone at 586b98b: exit 0 in 2 h 19 min, SIGNOFF PASS for txdsp, txdsp-polarity, txdsp-swapdone, txdsp-lowpower and txdsp-28g with lock passed, every own check, read-back and damaged-input run passed; the release run of 2.1
+     - +10.6
+     - 0
+     - +8.47 / 0
+     - 0
+     - 0
+     - 7,179
+     - 53,043
+     - :doc:`release-2.1`

@@ -6,16 +6,17 @@ symbol words, codes symbol pairs across the X and Y polarizations (Alamouti),
 inserts pilots and the burst preamble, transforms each 64-point block, applies
 one widely-linear multiply per bin, transforms back, discards the overlap and
 drives four 8-bit DAC codes. It is one flat hard block in ASAP7 at 1.0417 GHz
-with 14 SRAM macros, a 12-bit transform word and four clocks, timed in a
-functional and a scan-shift mode.
+(1.1667 GHz in release 2.1, the 28 GBd grade) with 14 SRAM macros, a 12-bit
+transform word and four clocks, timed in a functional and a scan-shift mode.
 
-![Release 2.0, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-2.0.png)
+![Release 2.1, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-2.1.png)
 
-The picture is the routed block of release 2.0 (run release-2.0), made by
+The picture is the routed block of release 2.1 (run release-2.1), made by
 `eco/swapdone/image.py` with each of the 17 SRAM clock gates marked by a red
-square (M4 to M7 shown), and reduced by `make lowpower-image` from the build
-of that run. The 1.2 picture is `doc/images/routed-1.2.png`, the 1.1 picture
-`doc/images/routed-1.1.png` and the 1.0 picture `doc/images/routed.png`.
+square (M4 to M7 shown), and reduced by `make grade28-image` from the build
+of that run. The 2.0 picture is `doc/images/routed-2.0.png`, the 1.2 picture
+`doc/images/routed-1.2.png`, the 1.1 picture `doc/images/routed-1.1.png` and
+the 1.0 picture `doc/images/routed.png`.
 
 ## Releases
 
@@ -55,25 +56,48 @@ against the 1.2 database keeps ports, pins, pin order and outline, with a
 goal of at most 120 mW at the workload. Every functional flop of 2.0 is on a
 scan chain, the swap-done flag included.
 
-Run release-2.0 cloned main at commit ef2c0a8 into a new folder with an
-empty `build/` and ran one command, `make -j4 release NUM_THREADS=8
-SIGNOFF_JOBS=4`, which exited 0 after 1 h 54 min. It builds the 1.0 flow (8
-threads) and the 2.0 flow (7 threads) side by side, then signs off 1.0,
-builds and signs off 1.1, builds and signs off 1.2, and signs off 2.0, all at
-the release bars, with the own checks, the floorplan check and the read-back
-of each release's views, and the damaged-input runs (`checks-faults`,
-`views-check-faults`) on the 1.1, 1.2 and 2.0 databases, and those of 2.0's
-own checks (`lowpower-own-faults`). The four sign-off commands passed
-(`runs/release-2.0.rst`):
+Release 2.1 is the 28 GBd speed grade of 2.0. Each engine still takes every
+64th block in a slot of 128 clk_dsp cycles, so clk_dsp follows the symbol
+rate to 857 ps (28 GBd / 24) and clk_half to 1,714 ps, while clk_rx and
+clk_apb keep their periods. The 2.0 RTL is laid out again, unchanged, in
+2.0's outline with 2.0's ports, pins and pin order. Its functional
+constraints are `constraints/func_28g.sdc`, which is 2.0's `func.sdc` with
+the two periods changed. The shared flow lays it out in `build/grade28/flow`
+with options that 1.0 to 2.0 leave unset: the grade's constraints,
+Booth-encoded multiplies in synthesis, M7 straps over the three 32x46
+register files, a placement step that moves an SRAM's fan-out buffers to its
+pin side, and the hold ECO's own margin and setup reserve. The 2.0 bench
+runs on it unchanged with clk_dsp at 857 ps, and the project's saturation
+case joins its `apb` run. `make grade28-signoff` signs it off with its own
+configuration (`grade28/txdsp-28g.toml`, name `txdsp-28g`), which includes
+the grade's locked limits, keeps ports, pins, pin order and outline of the
+2.0 database in its `[frozen]` table, and has a goal of at most 120 mW at
+the workload.
+
+Run release-2.1 cloned main at commit 586b98b into a new folder
+with an empty `build/` and ran one command, `make -j4 release NUM_THREADS=8
+SIGNOFF_JOBS=4`, which exited 0 after 2 h 19 min. It builds the 1.0
+flow (8 threads) and the 2.0 flow (7 threads) side by side and the 2.1 flow
+(7 threads) once the 2.0 flow ends. It then signs off 1.0, builds and signs
+off 1.1, builds and signs off 1.2, and signs off 2.0 and 2.1, all at the
+release bars, with the own checks, the floorplan check and the read-back of
+each release's views. The damaged-input runs (`checks-faults`,
+`views-check-faults`) follow on the 1.1, 1.2, 2.0 and 2.1 databases, and
+those of 2.0's and 2.1's own checks (`lowpower-own-faults`,
+`grade28-own-faults`). The five sign-off commands passed
+(`runs/release-2.1.rst`):
 
     SIGNOFF PASS txdsp: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS txdsp-polarity: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS txdsp-swapdone: 32 passed; not applicable: antenna, levels
     SIGNOFF PASS txdsp-lowpower: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS txdsp-28g: 32 passed; not applicable: antenna, levels
 
-Three earlier release runs of 2.0 do not count. Release-2.0-a (commit
-8d31543) and release-2.0-b (3e98f30) gave the same four verdicts and
-figures, but each exited 2 on a make race: 2.0's reports started beside its
+Run release-2.0, the same command from commit ef2c0a8 (1 h 54 min), was the
+release run of 1.0 to 2.0 and gave SIGNOFF PASS for their four
+configurations (`runs/release-2.0.rst`). Three earlier release runs of 2.0
+do not count. Release-2.0-a (commit 8d31543) and release-2.0-b (3e98f30)
+gave the same four verdicts and figures, but each exited 2 on a make race: 2.0's reports started beside its
 sign-off command, and then two of 2.0's damaged-input runs collided in a
 shared source stamp (`runs/release-2.0-a.rst`, `runs/release-2.0-b.rst`;
 fixed in 3e98f30 and a2f26f1). Release-2.0-c, at ef2c0a8 like release-2.0,
@@ -99,46 +123,51 @@ from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0
 (commit 6187299). The 1.2 column is from run release-1.2 (commit 29ca650),
 which also rebuilt 1.0 and 1.1 and gave their figures again. The 2.0 column
 is from run release-2.0 (commit ef2c0a8), which rebuilt and signed off 1.0,
-1.1 and 1.2 as well and gave their figures again.
+1.1 and 1.2 as well and gave their figures again. The 2.1 column is from run
+release-2.1 (commit 586b98b), timed at the grade's periods.
 
-| target | limit | 2.0 (release-2.0) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
-|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | 560 | bench workload |
-| latency spread | 0 | 0 | 0 | 0 | 0 | bench workload and pacing |
-| setup, both modes, every corner | no violation | +25.4 ps at SS (func) | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
-| hold, both modes, every corner | no violation | +8.05 ps worst (FF) | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
-| hold cells | under 10% of std-cell area | 1.40% (1,002 cells) | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 57 ps at SS | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
-| insertion delay | 350 ps each | at most 290 ps | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
-| SLVT share | at most 35% | 17.8% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
-| utilization, start and final | 52% at start | 52.7%, 57.6% (0.43% spares) | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
-| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
-| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | ports, pins, order, outline: 4 of 4 | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
-| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | laid out again | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
-| equivalence with the patched netlist and RTL | proved | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 2.84%, VSS 2.16% | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
-| DRC and LVS | clean | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
-| placed cells (`placed_cells`) | about 50,000 | 52,531 (767 spares, 17 SRAM gates) | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 18 cases in 12 runs, 99.6% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
-| power at the workload (TT) | 2.0: at most 120 mW | 104.15 mW | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
-| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+| target | limit | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
+|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
+| functional clock periods, clk_dsp and clk_half | the release's limits | 857 ps, 1,714 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | `signoff/*.limits.toml` |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | 128 | bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | 560 | 560 | bench workload |
+| latency spread | 0 | 0 | 0 | 0 | 0 | 0 | bench workload and pacing |
+| setup, both modes, every corner | no violation | +10.6 ps at SS (func) | +25.4 ps at SS (func) | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
+| hold, both modes, every corner | no violation | +8.47 ps worst (FF) | +8.05 ps worst (FF) | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
+| hold cells | under 10% of std-cell area | 1.47% (1,084 cells) | 1.40% (1,002 cells) | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 56 ps at SS | 57 ps at SS | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
+| insertion delay | 350 ps each | at most 287 ps | at most 290 ps | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
+| SLVT share | at most 35% | 19.6% of cells (spares apart) | 17.8% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
+| utilization, start and final | 52% at start | 52.7%, 57.7% | 52.7%, 57.6% (0.43% spares) | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
+| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
+| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | ports, pins, order, outline: 4 of 4, against 2.0 | ports, pins, order, outline: 4 of 4 | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
+| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | laid out again | laid out again | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
+| equivalence with the patched netlist and RTL | proved | `equiv` and `rtl` passed | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 1.80%, VSS 1.83% | VDD 2.84%, VSS 2.16% | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
+| DRC and LVS | clean | clean | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
+| placed cells (`placed_cells`) | about 50,000 | 53,043 (767 spares, 17 SRAM gates) | 52,531 (767 spares, 17 SRAM gates) | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 19 cases in 12 runs, 100.0% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 99.6% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
+| power at the workload (TT) | 2.0 and 2.1: at most 120 mW | 111.26 mW at 857 ps | 104.15 mW | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
+| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
 
-Power at the workload by group, from the sign-off command at TT:
+Power at the workload by group, from the sign-off command at TT. The 2.1
+workload runs with clk_dsp at 857 ps, the others at 960 ps:
 
-| group (mW) | 2.0 (release-2.0) | 1.2 (release-1.2) |
-|---|---|---|
-| SRAMs (42.0 of it the specification's 3 mW each) | 76.81 | 109.08 |
-| clock network | 7.52 | 7.81 |
-| registers | 9.89 | 10.48 |
-| logic | 9.93 | 11.08 |
-| total | 104.15 | 138.45 |
-| of which leakage | 1.94 | 1.94 |
+| group (mW) | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) |
+|---|---|---|---|
+| SRAMs (42.0 of it the specification's 3 mW each) | 80.44 | 76.81 | 109.08 |
+| clock network | 8.22 | 7.52 | 7.81 |
+| registers | 10.93 | 9.89 | 10.48 |
+| logic | 11.66 | 9.93 | 11.08 |
+| total | 111.26 | 104.15 | 138.45 |
+| of which leakage | 1.95 | 1.94 | 1.94 |
 
 The ideal of 2.0, 1.2 with every idle SRAM clock edge removed, is 106.20 mW
 (run measure-1.2); 2.0 is 2.05 mW under it. The duty of each SRAM port and
-what rests on the kit's SRAM views are in the release notes.
+what rests on the kit's SRAM views are in the release notes. If all of 2.0's
+power but the fixed 42.0 mW and the leakage grew with the clock, 2.0 would
+draw 111.4 mW at 857 ps, which is the figure to compare 2.1's with.
 
 Utilization is the area of every placed instance, SRAMs and taps included
 and fill left out, over the core area. The SRAMs' halos count as free area.
@@ -147,7 +176,8 @@ the routed database, as `make checks` prints them (`scripts/utilization.py`).
 
 The hold cells by clock pair, split into SRAM and flop paths, are in
 `doc/integration.rst` and in `build/checks/hold_cells/by_clock_pair.txt`
-after `make checks` (`build/checks-polarity/` for 1.1).
+after `make checks` (`build/checks-polarity/` for 1.1, `build/checks-grade28/`
+after `make grade28-checks` for 2.1).
 
 ## Hand-off views
 
@@ -160,10 +190,32 @@ clocks. The abstract and the functional models with their early twins are
 committed under `views/`; the whole sign-off run compares them with the
 rebuilt ones. `make views-check` reads every view back, and
 `make views-check-faults` shows each read-back missing on a damaged view.
-The integration notes (`doc/integration.rst`) say what each view stands for
-and how to use it.
+For 2.1, `make grade28-views` writes the same set into
+`build/grade28/flow/views/`, and its abstract and functional models are
+committed under `grade28/views/`. The integration notes
+(`doc/integration.rst`) say what each view stands for and how to use it.
 
 ## Status
+
+Release 2.1, closed: the 28 GBd grade of 2.0, with clk_dsp at 857 ps and
+clk_half at 1,714 ps in 2.0's outline and pins, from 2.0's RTL unchanged.
+The 2.0 layout was timed at the new periods before any change (run
+measure-2.1: -74.5 ps at SS, 138 failing endpoints, all in the equalizer
+and the forward transform). The grade has its own
+functional constraints, and the shared flow runs with its options:
+Booth-encoded multiplies (from run grade28-1), M7 straps over the 32x46
+register files, the macro buffer step and a hold margin of 9 ps (from run
+grade28-2), and a setup reserve of 30 ps in the hold ECO. Its own configuration has `frozen` against
+2.0, the power goal, its own views with `rebuilt`, record rows and
+`[[fault]]` entries for the checks that 2.1 adds. Those checks are the edge
+counts over a case that loads coefficient bank 1 and swaps to it, the
+project's saturation case (run edges-2.1), and the list of hold cells on
+paths under +30 ps of setup. Run release-2.1 gave SIGNOFF PASS for all five
+configurations from one clone at one commit at the release bars and exited
+0, and the own checks, floorplan check, read-back and damaged-input runs
+passed on every database that they cover. 2.1 draws 111.26 mW at the
+workload at 857 ps, against 104.15 mW for 2.0 at 960 ps and the goal of
+120 mW. Nothing of 2.1 is open against a limit.
 
 Release 2.0, closed: the 1.2 function with 17 SRAM clock pins behind gates
 of their own, as one patch on 1.2's RTL; the 1.2 bench on it unchanged; the
@@ -234,6 +286,44 @@ timing is already flat timing.
 Nothing is open against a limit in any release. These weaknesses are
 known and stay:
 
+- 2.1's hold margin is +8.47 ps at FF, against 2.0's
+  +8.05 ps. Its hold ECO works to 9 ps, since 2.0's 8.0 ps left +7.998 ps at FF in run
+  grade28-2. Its setup reserve is 30 ps against 2.0's 100 ps, and `make
+  grade28-hold-setup` lists every hold cell on a path under +30 ps of setup
+  at SS with the hold path that it delays.
+- 2.1's coverage of 100.0% of lines and
+  100.0% of branches rests on the project's own
+  saturation case (`grade28/cases/saturation`), which joins the bench's
+  `apb` run. The locked cases alone reach 99.6% of lines (963 of 967) and
+  99.4% of branches, as in 2.0. The case clips only bins 0 and 32 with B = 0,
+  so a bin clipped through its partner's B term is not reached (run
+  edges-2.1).
+- The mutant counts of 2.1 are 26/30 and 20/20. The two mutants of 2.0 that
+  hold a clock gate open through its test enable still survive, since the
+  bench cannot see them. The project's edge counts catch both (run
+  gate-edges), and `make grade28-gate-edges-faults` shows the gate counts
+  missing on such a gate (run edges-2.1).
+- 2.1's power and SRAM timing rest on the kit's views, as 2.0's do. The
+  fakeram views charge an idle clock edge like an access, so much of the
+  saving that 2.1 keeps from 2.0 is theirs, and every SRAM path is timed on
+  the typical view with a 10% derate. At 857 ps an SRAM read at SS (240 ps
+  with the derate) takes 28% of the cycle.
+- 2.1's timing models are for 857 ps and 1,714 ps. They are written with
+  `constraints/func_28g.sdc` from the 2.1 layout, whose placement and tree
+  are new, so their port arcs moved against 2.0's and a top that used 2.0's
+  must be timed again. 2.0's models stay those of the 960 ps grade.
+- The record rows of txdsp-28g that run release-2.1 compared against came
+  from the development run grade28-2, whose setup (+21.8 ps) lies 11.2 ps
+  from the release's, inside the tolerance of 2% of the period (17.1 ps).
+  They have since been written again from run grade28-4, whose database is
+  byte-equal to the release run's.
+- 2.1's setup margin is +10.6 ps at SS, 0.6 ps over the grade's own bound of
+  +10 ps. The four endpoint groups under +30 ps (20 endpoints) are multiply
+  products of the forward transform's twiddle stage and the equalizer, each
+  with a launching flop behind a buffer of 52 to 77 loads and a capture
+  clock 38 to 53 ps ahead of its launch clock (run closure-2.1). Duplicated
+  operand registers or a later capture clock there is the first step if the
+  margin is to grow.
 - 2.0's setup margin is +25.4 ps at SS, 9.3 ps less than 1.2's. 80
   flop-to-flop endpoints in the equalizer and fft multiply pipelines lost
   more than 10 ps against 1.2 with the new placement and tree
@@ -298,10 +388,12 @@ known and stay:
 - The 1.2 plan stage finds cut points and change terms on random values and
   proves each before taking it; in run swapdone-1, before the proof was
   added, a change matched on random values failed `equiv` and `rtl`.
-- CI (`.ci/run` on a fresh clone with an empty HOME) no longer runs the
-  function checks of 1.0, 1.1 and 1.2, which run in their sign-off targets
-  and the release run. It took 14 min 15 s at 8d31543 with two flows beside
-  it, against 18 min 54 s for the three releases' checks at 48dbe8f.
+- CI (`.ci/run` on a fresh clone with an empty HOME) runs the function
+  checks and the flow to placement of 2.1 only. Those of 1.0 to 2.0 run in
+  their sign-off targets and the release run. CI took 24 min (1,438 s)
+  at 586b98b while the release run used the other cores, over its aim of
+  20 minutes; 2.0's steps took 14 min 15 s at 8d31543 with two flows
+  beside them.
 - The 1.0 hold ECO's port margin is taken as met at endpoints that already
   have its delay cell, since 1.0 signed them off so; the 1.1 repair gives
   them no second cell.
@@ -323,17 +415,20 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the function checks of release 2.0
-(`signoff run lowpower/txdsp.toml --only lock,design,bench,coverage,mutants`
-on its patched copy, `make lowpower-function`), the 2.0 flow through
-detailed placement (`make lowpower-place`), `signoff run --early` on that
-database, and the floorplan and scan check (`flow/check_floorplan.py`) on
-it. CI leaves the function checks of 1.0, 1.1 and 1.2 to their sign-off
-targets (`make signoff`, `make eco-signoff`, `make swapdone-signoff`, which
-run the whole sign-off, bench, coverage and mutants included) and to the
-release run; their sources are frozen or locked. `.ci/run` on a fresh
-clone at 8d31543 with an empty HOME took 14 min 15 s ("ci: 4 passed, 0
-failed"), with the two flows of run release-2.0-a beside it.
+It runs the function checks of release 2.1
+(`signoff run grade28/txdsp-28g.toml --only lock,design,bench,coverage,mutants`
+on its copy of the 2.0 RTL, with the saturation case, `make
+grade28-function`), the 2.1 flow through detailed placement (`make
+grade28-place`), `signoff run --early` on that database (`make
+grade28-early`), and the floorplan and scan check (`flow/check_floorplan.py`)
+on it (`make grade28-placed-check`). CI leaves the function checks of 1.0 to
+2.0 to their sign-off targets (`make signoff`, `make eco-signoff`, `make
+swapdone-signoff`, `make lowpower-signoff`, which run the whole sign-off,
+bench, coverage and mutants included) and to the release run. Their sources
+are frozen or locked, and 2.1 runs 2.0's RTL and bench. `.ci/run` on a fresh
+clone at 586b98b with an empty HOME took 24 min (1,438 s, "ci: 4 passed, 0
+failed"), niced beside the release run. 2.0's CI steps took 14 min 15 s at
+8d31543.
 
 `make place` runs the flow through detailed placement and `make gds` through
 the GDS, all into `build/flow/`. `make views` writes the hand-off views.
@@ -388,8 +483,29 @@ setup-comparison reports (`make lowpower-reports`). `make
 lowpower-own-faults` runs those checks on their damaged inputs. `make
 lowpower-measure` repeats the 1.2 measurement from a 1.2 sign-off folder,
 `make lowpower-gate-budget` the gate's timing into its pin, and `make
-lowpower-image` makes the 2.0 picture. `make -j4 release` is the release
-run of all four releases.
+lowpower-image` makes the 2.0 picture.
+
+Release 2.1: `make grade28-signoff` copies the 2.0 RTL into
+`build/grade28/src` (`make grade28-source`, which would apply any
+`grade28/*.patch` on top, and there is none), gathers 2.0's cases and the
+saturation case for the bench (`make grade28-cases`), runs the shared flow
+into `build/grade28/flow/` with the 2.1 options at 7 threads (`make
+grade28-flow`) and builds the 2.1 views (`make grade28-views`). It then runs
+the sign-off of `grade28/txdsp-28g.toml`, the floorplan check, the own
+checks timed with the grade's constraints (`make grade28-checks`), the
+read-back, the query of the SRAM clock pins' drivers (`make
+grade28-macro-clocks`), the clock-gating checks (`make grade28-clock-gates`),
+the edge counts over the workload and the bank-1 case on the RTL and the
+final netlist (`make grade28-edges-rtl grade28-gate-edges-rtl
+grade28-edges-netlist grade28-gate-edges-netlist`), the saturation case with
+its counter (`make grade28-saturation`) and the list of hold cells on paths
+under +30 ps of setup (`make grade28-hold-setup`). `make grade28-own-faults`
+runs those checks on their damaged inputs, and `make grade28-checks-faults`
+and `make grade28-views-check-faults` the shared ones. `make
+grade28-function` is CI's function step. `make grade28-measure` times the
+2.0 database with the grade's constraints (run measure-2.1), and `make
+grade28-image` makes the 2.1 picture. `make -j4 release` is the release run
+of all five releases.
 
 ## Layout of the repository
 
@@ -400,7 +516,7 @@ run of all four releases.
 | `macros/` | behavioural models of the SRAM macros |
 | `model/` | bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | top-level testbench |
-| `constraints/` | `func.sdc`, `shift.sdc` |
+| `constraints/` | `func.sdc`, `func_28g.sdc` (2.1), `shift.sdc` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, GDS and view stages |
 | `scripts/` | the project's own checks and the read-back of the views |
 | `views/` | committed hand-off abstract and functional timing models, generated by `make views-update` |
@@ -408,5 +524,6 @@ run of all four releases.
 | `eco/polarity/` | release 1.1: RTL and bench patches, ECO stages, configuration, committed 1.1 views |
 | `eco/swapdone/` | release 1.2: RTL and bench patches, metal-only ECO stages, configuration, used spares, committed 1.2 views |
 | `lowpower/` | release 2.0: RTL patch, configuration, flow settings, SRAM clock table, edge counts, reports, faults, committed 2.0 views |
+| `grade28/` | release 2.1: configuration, design file, power grid and placement steps, hold ECO settings, saturation case and its counter, faults, timing measurement, settling-time and hold-setup scripts, committed 2.1 views |
 | `tests/` | the reference model's cases, the damaged inputs of the own checks, spare-cell tests |
 | `runs/` | run table and records |
