@@ -502,3 +502,76 @@ the first layout of the grade.
        are flow options that 1.0 to 2.0 leave unset. Each adds a line to its
        stage's input hash only when it is set.
      - the record rows and rebuilt views of 1.0 to 2.0 in the release run
+
+The plan of release 3.0 (release 2.1 laid out again in the second
+transmitter's outline, die 351.324 x 58.320 um) was reviewed in the same way
+before its first layout, and the plan and locked limits were fixed after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The plan's own fixes break the one-point utilization check again.
+       The 3.0 core leaves 0.53 x 18,738.2 - 3,532 = 6,399 um2 for
+       synthesized cells, 55 um2 over 2.1's 6,343.6 um2, while the plan
+       allowed an added stage over the equalizer's products and register
+       duplication in synthesis.
+     - serious
+     - 2.1's netlist unchanged, 52.7% at the floorplan. No stage is added,
+       so the latency stays 560 cycles. Timing is closed in placement
+       repair after the floorplan's figure is taken.
+     - the floorplan check and the ``utilization`` check on the 3.0
+       database, in CI and the release run
+   * - J2
+     - The floorplan check rejects any core aspect more than 0.05 from 4.5,
+       so every 3.0 database would miss at 6.43, and the floorplan stage's
+       hash is built from files only, so an outline option alone would not
+       rebuild it.
+     - serious
+     - One option, ``FLOW_OUTLINE``, sets the core and die of the
+       floorplan and the outline and aspect that the check expects. It adds
+       a line to the floorplan stage's hash only when set. The
+       specification's 3.0 section gives the outline.
+     - the floorplan check on the 3.0 database and on the byte-equal 1.0
+       to 2.1 databases in the release run; ``make h58-floorplan-faults``
+   * - J3
+     - The sign-off did not judge the outline. The locked goals only capped
+       die and core area, ``[frozen]`` keeps only ports and pin order, and
+       the project's check holds whatever outline its build sets.
+     - serious
+     - The locked limits hold the die height (58.31 to 58.33 um), the die
+       area (20,480 to 20,490 um2) and the core area (at most 18,740 um2).
+     - the sign-off's ``goals`` check of txdsp-h58
+   * - J4
+     - The setup risk had the wrong cause and was understated. On 2.1's
+       worst path the derate explains at most about 25 ps of the 52.9 ps of
+       skew, and the twiddle products lost at least 19 ps between two runs.
+     - serious
+     - The first runs split each group's skew into the tree's own skew,
+       the derate below the common point and the leaf wire, and measured
+       the swing between two placements. The fix was chosen from that split
+       (repair to a 30 ps margin with the scan flops free to be sized). A
+       leaf-cluster bound and a fanout bound were tried and dropped.
+     - run measure-3.0; ``make h58-closure`` beside run closure-2.1
+   * - J5
+     - Each transform's 64x64 and 32x46 register files no longer share an
+       x range with a 10 um channel (9.2 um left), and the pilot RAM's pin
+       channel pushes the feedback FIFO into its band.
+     - minor
+     - Stated in the plan's height risks. The floorplan script moves each
+       32x46 file east of its 64x64 file and the FIFO east of the channel.
+     - the floorplan check and the 3.0 picture
+   * - J6
+     - With 2.1's flow out of CI, a change to the shared scripts reaches
+       1.0 to 2.1 only in the release run.
+     - minor
+     - Each change to a shared script was checked against 2.1's stage
+       outputs before it landed (run h58-1's record), and CI stays within
+       20 minutes on a fresh clone.
+     - the release run's byte-equal databases of 1.0 to 2.1, and CI's time

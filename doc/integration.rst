@@ -7,6 +7,103 @@ Every figure below names the run that made it. Runs are listed in the run
 table of ``runs/``, and the release's run is release-1.0, made from commit
 6187299.
 
+Second transmitter's outline (release 3.0)
+------------------------------------------
+
+Release 3.0 is release 2.1 laid out again in the outline of the ONU family's
+second transmitter, whose engines sit at a smaller array pitch and are
+58.320 um tall (:doc:`specification`, Second transmitter's outline (release
+3.0)). A 28 GBd engine in the first transmitter takes release 2.1, and one in
+the second transmitter takes release 3.0. Release 3.0 is no drop-in for 2.1.
+Its ports, clocks and function are the same, but its outline, pin positions
+and abstract are new, so the top places the block and routes to it again.
+
+The timing, clock and power figures of this section come from the
+development run h58-2 of 3.0, which the release run has not yet repeated.
+
+=====  ================  ==========  ================  ==========
+       2.1 (um)          2.1 (um2)   3.0 (um)          3.0 (um2)
+=====  ================  ==========  ================  ==========
+die    294.678 x 68.850  20,288.6    351.324 x 58.320  20,489.2
+core   290.358 x 64.530  18,736.8    347.004 x 54.000  18,738.2
+=====  ================  ==========  ================  ==========
+
+Every port is on the edge and layer that it has in 2.1 and in the same order
+along it, and each interface keeps its share of the edge, so only the
+positions move. North and south pins are on M5 and west and east pins on M4,
+each on a routing track at the die edge. The positions below are pin centres
+from the die's south-west corner, in x on the north and south edges and in y
+on the west and east edges:
+
+==============================================  =====  ===================  ===================
+pins                                            edge   2.1, first to last   3.0, first to last
+                                                       (um)                 (um)
+==============================================  =====  ===================  ===================
+``fr_valid``, ``fr_first``, ``fr_data``,        north  12.924 to 87.180     15.036 to 103.788
+``fr_ready``
+``rst_half_n``, ``clk_half``, ``clk_dsp``,      north  143.004 to 151.692   170.460 to 180.876
+``rst_dsp_n``
+``scan_en``, ``scan_mode``, ``scan_in``         north  162.876 to 181.164   194.220 to 216.108
+``scan_out``                                    south  90.732 to 111.036    108.012 to 132.300
+``dac_*``                                       south  197.676 to 282.828   235.788 to 337.596
+``rst_rx_n``, ``clk_rx``, ``fb_valid``,         west   5.004 to 23.820      4.572 to 20.268
+``fb_data``
+``rst_apb_n``, ``clk_apb``, ``apb_*``           east   8.940 to 59.916      7.836 to 50.508
+==============================================  =====  ===================  ===================
+
+The sign-off's ``frozen`` check holds the ports and the pin order (edge and
+order) to the 2.1 database. The 83 east pins are 0.480 to 0.528 um apart and
+the 35 west pins 0.432 to 0.480 um, at least nine M4 track pitches of
+0.048 um.
+
+The clocks, port budgets, reset bounds and minimum reset lengths are those of
+2.1, given above (clk_dsp 857 ps, clk_half 1,714 ps, clk_rx 1,280 ps, clk_apb
+10 ns). The clock pins stay at the middle of the north edge, but the ends of
+the core are now 173.5 um from them against 145.2 um in 2.1, so the block's
+tree is longer. A top whose tree was balanced to 2.1's mean arrivals at SS
+(245.5 ps for clk_dsp, 241.9 ps for clk_half, 137.6 ps for clk_rx and 227.9 ps
+for clk_apb) moves by the differences to 3.0's.
+
+3.0's mean arrivals at SS in the functional mode are 253.5 ps for clk_dsp,
+239.3 ps for clk_half, 151.1 ps for clk_rx and 242.3 ps for clk_apb (run
+h58-2). The skew over the clk_dsp and clk_half sinks is 61 ps at SS, with
+insertion at most 297 ps (``make h58-checks``).
+
+For the top level:
+
+* The abstract is ``h58/views/txdsp.lef``, with the die of 351.324 x 58.320 um
+  and the pins of the table above. As in every release, it blocks M1 to M8
+  over the whole outline and has only the VDD and VSS pins on M9.
+* VDD and VSS are 16 M9 straps each, at a pitch of 21.6 um across the strip
+  (2.1: 14). The top joins them from its own M9 or from bumps above them.
+* The RTL is 2.1's, and so are the registers and ID. With ``scan_en`` and
+  ``scan_mode`` at 0 every functional port carries what 2.1 carries in every
+  cycle. The latency is 560 clk_dsp cycles (479.9 ns at 857 ps), with a block
+  every 128 cycles and no spread between engines.
+* The timing models are the block's own, for 857 ps and 1,714 ps.
+  ``h58/views/`` holds the functional models at SS, TT and FF with their early
+  twins, read as::
+
+    read_liberty -max h58/views/txdsp_func_SS.lib
+    read_liberty -min h58/views/txdsp_func_SS_min.lib
+
+  The port arcs follow the new pins, placement and tree, so 2.1's models do
+  not apply and the top is timed again with 3.0's. ``make h58-views`` writes
+  the whole set of views into ``build/h58/flow/views/``, and the sign-off's
+  ``rebuilt`` check holds the committed files equal to the rebuilt ones. As
+  for 2.1, the top should time the block's ports flat, from the netlist and
+  SPEF.
+* Scan: eight chains in the same clocks as 2.1, five in clk_dsp and one each
+  in clk_half, clk_rx and clk_apb. They are stitched again in the new
+  placement, so ``scan_out`` and the chain lengths differ and 2.1's patterns
+  do not apply. ``txdsp_chains.txt`` of the 3.0 views lists them.
+
+Setup is +21.1 ps at SS in the functional mode and +4,932.0 ps in the shift
+mode, and hold is +8.30 ps at worst (FF) (run h58-2).
+
+Power at the workload is 111.64 mW at 857 ps at TT, and the static drop with 3 mW in
+every SRAM is VDD 1.98%, VSS 1.69% (run h58-2).
+
 28 GBd grade (release 2.1)
 --------------------------
 
@@ -384,6 +481,8 @@ Outline and pins
 ----------------
 
 The outline is frozen. The block is a strip 4.5 times as wide as it is tall.
+This is the outline of releases 1.0 to 2.1, and release 3.0's outline and
+pins are given in its own section above.
 
 =====  ==========  ===========  ==========
        width (um)  height (um)  area (um2)

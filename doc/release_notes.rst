@@ -1,6 +1,190 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is release 2.1 laid out again in the outline of the ONU
+family's second transmitter. That transmitter stacks its 64 engines at a
+smaller array pitch, which sets the engine's die height to 58.320 um. The
+block keeps 2.1's RTL (2.0's), clocks (clk_dsp at 857 ps), constraints,
+ports, edges and pin order, and its core area is 2.0's rounded up to whole
+sites. It is a derivative with its own abstract and pin positions, not a
+drop-in for 2.1. Releases 1.0 to 2.1 stay buildable and signed off from the
+same checkout, and ``make -j4 release`` signs off all six in one run.
+3.0 is signed off in its development run h58-2 (SIGNOFF PASS for
+txdsp-h58), and the release run of all six has not run yet. The 3.0 figures
+below are that run's, and the 2.1 figures those of run release-2.1.
+
+The change
+~~~~~~~~~~
+
+=======  ================  ==============  ================  ==============
+         2.1 die (um)      2.1 core (um)   3.0 die (um)      3.0 core (um)
+=======  ================  ==============  ================  ==============
+outline  294.678 x 68.850  290.358 x       351.324 x 58.320  347.004 x
+                           64.530                            54.000
+area     20,288.6 um2      18,736.8 um2    20,489.2 um2      18,738.2 um2
+=======  ================  ==============  ================  ==============
+
+The core is 6,426 sites by 200 rows, a 6.43:1 strip, and 2.1's netlist
+starts at 52.7% in it. The locked limits of txdsp-h58 hold the die height
+(58.31 to 58.33 um), the die area (20,480 to 20,490 um2) and the core area
+(at most 18,740 um2), so the sign-off itself judges the outline. The
+specification's section on the second transmitter's outline gives the
+bands, the macro places and the pin spans.
+
+Every change to the flow is an option of the shared scripts that 1.0 to 2.1
+leave unset, so their databases rebuild byte for byte:
+
+- ``FLOW_OUTLINE=347.004x54.000`` sets the core, with the die 2.16 um
+  outside it, and the outline and aspect that the floorplan check expects
+  (review item J2). The floorplan script placed the bands and macros in the
+  new outline as it was. The pilot RAM's pin channel pushes the feedback
+  FIFO's register file to x 22.7 um, and each transform's 32x46 register
+  file moves east of its 64x64 file, since the two no longer share an x
+  range with a 10 um channel (J5).
+- ``SETUP_MARGIN_PS=30`` and ``RESIZE_SCAN_FLOPS=1``: timing repair works
+  to +30 ps after the tree and at global route, and to +40 ps at placement,
+  with the scan flops free to be sized (run measure-3.0).
+- The placement hook ``h58/macro_front.tcl`` runs 2.1's move of fan-out
+  buffers and then moves every cell on an SRAM's signal pin that lies behind
+  the SRAM to its pin side (run h58-1: 43 cells behind equalizer bank 1
+  against 40 in front).
+- ``REPAIR_SLEW_MARGIN_PCT=10``: the electrical repair after global routing
+  works to 10% under the slew limit (run h58-1: two nets at 0.329 and
+  0.324 ns at SS after extraction, over 0.32 ns).
+- ``SETUP_ECO=h58/setup_eco.tcl`` with a margin of 40 ps: before the hold
+  ECO, every cell but flops, clock cells and delay cells on a path under
+  +40 ps at SS takes its SLVT flavour, in the ECO's routing session.
+- A hold ECO margin of 11 ps (2.1: 9 ps), and a site of padding beside
+  the ECO's delay cell (``h58/hold_eco.tcl``).
+- In the same ECO step, electrical repair with a 12% slew margin, and a
+  second leaf buffer for the far sinks of any clk_dsp leaf net over 60 um
+  (one, 11 sinks over 77 um, whose clock slew at TT was 62.7 ps against the
+  limit of 60 ps).
+
+No RTL changed, no stage was added, and the latency stays 560 cycles (J1).
+No useful skew is used. The tree step is 2.1's, with the SRAM pins on
+register-tree leaves and every gated SRAM pin on its own gate.
+
+Closing the lower strip
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any change, 2.1's netlist was placed in the new outline with 2.1's
+settings (run measure-3.0). The flow's timing after the tree was +10.3 ps at
+SS, with 68 endpoints under +30 ps, all in the equalizer. Each group's skew
+was split into the tree's own skew, the derate below the common point and
+the leaf wire:
+
+=====================  ======  ======  ======  ======  ======  ===========
+group (measure-3.0)    worst   skew    tree    derate  CRPR    launch part
+=====================  ======  ======  ======  ======  ======  ===========
+u_equalizer.high_7     +10.3   -47.2   -3.6    -17.6   +26.0   +79.6
+u_equalizer.low_6      +10.8   -40.1   -5.7    -23.0   +11.1   +111.3
+u_equalizer.out_re     +11.1   -77.9   -38.4   -21.2   +18.3   -16.4
+u_equalizer.out_im     +11.2   -80.7   -41.7   -20.7   +18.3   -19.0
+=====================  ======  ======  ======  ======  ======  ===========
+
+All values are in ps. The leaf wires were 0.4 to 1.1 ps and so no cause.
+The products launch through two buffers to 18 to 27 loads, 80 to 118 ps
+over the reference launch, and the outputs capture about 40 ps early in the
+tree's own skew. Timing repair had stopped at its 10 ps margin. With a
+30 ps margin and the scan flops free to be sized, the tree stage reached
++30.1 ps for 1 um2 of area. A bound of 30 um on the leaf clusters and a
+fanout bound of 12 gained nothing and were dropped. The flow's setup at SS
+through the stages:
+
+======================  ==========  ==========  ==========
+stage                   measure A   h58-1       h58-2
+======================  ==========  ==========  ==========
+detailed placement      +26.1 ps    +40.2 ps    +40.2 ps
+clock tree              +10.3 ps    +30.1 ps    +29.6 ps
+global route                        +24.7 ps    +12.1 ps
+sign-off                            +29.9 ps    +21.1 ps
+======================  ==========  ==========  ==========
+
+h58-1 missed the floorplan check at equalizer bank 1, hold at FF
+(+6.87 ps) and the slew limit on two nets. h58-2 moved 305 cells off the
+macros' backs. That placement lost 12.6 ps at global route, which is the
+swing between two placements, and the setup ECO's 24 swaps took it back to
++21.0 ps before the hold ECO. The groups under +30 ps in h58-2, from
+``make h58-closure``:
+
+@GROUPS@
+
+Setup in run h58-2 is +21.1 ps at SS in the functional mode and +4,932.0 ps
+in the shift mode, and hold is +8.30 ps at worst (FF).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The sign-off's power at TT over the workload, clk_dsp at 857 ps:
+
+============================  ===================  ==========
+group (mW)                    2.1 (release-2.1)    3.0 (h58-2)
+============================  ===================  ==========
+SRAMs                         80.44                80.43
+clock network                 8.22                 8.32
+registers                     10.93                11.04
+logic                         11.66                11.84
+total                         111.26               111.64
+of which leakage              1.95                 1.95
+============================  ===================  ==========
+
+The goal is at most 120 mW. The static drop with 3 mW in every SRAM, fed
+at the M9 straps, is VDD 1.98%, VSS 1.69% (2.1: VDD 1.80%, VSS 1.83%). M8 runs along the
+strip with five straps a rail, and 16 M9 straps cross it (2.1: 14).
+
+Compatibility
+~~~~~~~~~~~~~
+
+- The ports, pin layers, edges and pin order are 2.1's, held by the
+  sign-off's ``frozen`` check against the 2.1 database. The pin positions
+  and the outline are new, so the abstract ``h58/views/txdsp.lef`` is new
+  and a top places and routes the block again (:doc:`integration`).
+- With ``scan_en`` and ``scan_mode`` at 0 every functional port of 3.0
+  equals 2.1 in every cycle. Registers and ID are 2.1's.
+- The latency stays 560 clk_dsp cycles (479.9 ns at 857 ps), with a block
+  every 128 cycles and a spread of 0.
+- Each clock's mean arrival at the registers at SS (sign-off, func mode):
+
+  =========  ==================  ==================
+  clock      2.1 (release-2.1)   3.0 (h58-2)
+  =========  ==================  ==================
+  clk_dsp    245.5 ps            253.5 ps
+  clk_half   241.9 ps            239.3 ps
+  clk_rx     137.6 ps            151.1 ps
+  clk_apb    227.9 ps            242.3 ps
+  =========  ==================  ==================
+
+- The timing models are new (``h58/views/``), written from the 3.0 layout
+  with ``constraints/func_28g.sdc``. A top times 3.0 with them.
+- The chains are stitched again in the new placement, so ``scan_out`` and
+  the chain lengths differ from 2.1's and 2.1's patterns do not apply.
+
+Weaknesses of 3.0
+~~~~~~~~~~~~~~~~~
+
+- 3.0 is signed off in its development run only. The release run of all
+  six releases from one clone has not run.
+- Setup is +21.1 ps at SS, 1.1 ps over the bound of +20 ps, against a
+  swing of 12.6 ps between two placements. The paths under +30 ps are SLVT
+  but for their flops.
+- The launch fanout and the derate below the common point of the
+  equalizer's products are compensated, not removed (see above).
+- Hold is +8.30 ps at worst (FF), with 1,607 hold cells (1.98% of the standard-cell area). The
+  sign-off command's notes on closing report hold inside a block 4 to 6 ps
+  worse in a top's flat timing.
+- 3.0 places 754 spare cells in 58 groups by 2.0's rule, which spreads the
+  groups over the bands by width. 2.1 has 767 in 59 groups, so the count
+  is not 2.0's.
+- The saturation case's hex files still name the generator's former path
+  in their first line. Writing them again would change 2.1's bench data.
+- Everything listed for 2.1 about coverage, mutants, the SRAM views, the
+  extraction rules and the models holds for 3.0, which runs the same RTL and
+  bench.
+
 Release 2.1
 -----------
 
@@ -126,7 +310,7 @@ Two function checks were added for the gaps that 2.0 left (run edges-2.1).
 The edge counts run over the locked case ``feedback``, which loads
 coefficient bank 1 and swaps to it, as well as over the workload, so a gate
 enable stuck at 0 on bank 1 is seen. The project's saturation case
-(``grade28/cases/saturation``) drives the equalizer's sum past 12 bits at
+(``tests/cases/saturation``) drives the equalizer's sum past 12 bits at
 bins 0 and 32 and joins the bench's ``apb`` run. The configuration
 ``txdsp-28g`` holds a fault for each, beside the SRAM clock pin query's.
 

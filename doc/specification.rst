@@ -31,6 +31,11 @@ for a faster clk_dsp and clk_half (see `28 GBd grade (release 2.1)`_).
 Its clocks, budgets and bounds are given in that section, and where another
 section gives a period or a figure derived from one, it is 2.0's.
 
+Release 3.0 is release 2.1 laid out again in the lower, longer outline of
+the family's second transmitter (see `Second transmitter's outline (release
+3.0)`_). Its function, clocks and ports are those of 2.1, and where another
+section gives the outline, it is that of 1.0 to 2.1.
+
 This document is the plan of record. The ports and registers are in
 :doc:`interface`, and the review findings and their tests are in
 :doc:`design_review`. Where a number below is needed by the testbench or the
@@ -1215,9 +1220,11 @@ core   290.358     64.530       18,736.8
 =====  ==========  ===========  ==========
 
 The core sits 2.16 um inside the die on every side. The floorplan check fails
-when a placed database's die or core differs from these figures. Data flows
-from west to east, and the floorplan script sizes each band from its unit's
-synthesized area and macros.
+when a placed database's die or core differs from these figures. This 4.5:1
+strip is the first transmitter's outline, used by releases 1.0 to 2.1, and
+release 3.0 has one of its own (see `Second transmitter's outline (release
+3.0)`_). Data flows from west to east, and the floorplan script sizes each
+band from its unit's synthesized area and macros.
 
 ==================  ==========================================================
 band (from west)    contents
@@ -1242,6 +1249,175 @@ side for hold buffers.
 The power grid uses M1 and M2 followpins, M5 and M6 straps, and a mesh of M8
 (along the strip) and M9 (across it), whose M9 straps are the block's supply
 pins. Macro grids join each SRAM's M4 supply bars on M5. Signals use M2 to M7.
+
+Second transmitter's outline (release 3.0)
+-------------------------------------------
+
+The ONU family's second transmitter stacks its 64 engines at a smaller array
+pitch than the first, which sets the engine's die height to 58.320 um. Release
+3.0 is release 2.1 laid out again for that height, with the same core area, so
+the strip becomes lower and longer. The function, clocks and budgets are those
+of 2.1 (see `28 GBd grade (release 2.1)`_), and every port stays on its edge,
+on its layer and in its order. The pins move with the new edge lengths, so
+3.0 has an abstract of its own and cannot replace 2.1 in the first transmitter.
+Releases 1.0 to 2.1 stay as released beside it.
+
+The 4.5:1 strip of `Floorplan`_ is the first transmitter's outline. This
+section gives the second transmitter's outline in its place. The band order,
+the macro rules and the layers of the power grid in `Floorplan`_ hold for 3.0
+as they stand.
+
+Release 3.0 is signed off on a configuration of its own (``txdsp-h58``) with
+the limits of 2.1. In place of 2.1's goal on the die area (at most
+20,289 um2), its locked goals hold the die height at 58.31 to 58.33 um, the
+die area at 20,480 to 20,490 um2 and the core area at no more than 18,740 um2,
+so the sign-off judges the outline itself. It is held to the 2.1 database in
+its ports and pin order (edge and order), and not in its outline or pin
+positions.
+
+Outline at 58.320 um
+~~~~~~~~~~~~~~~~~~~~
+
+The core is 4.32 um lower than the die, so it is 54.000 um tall, which is 200
+rows of 0.27 um. 2.0's core area of 18,736.8 um2 over that height is
+346.978 um, and we round it up to 6,426 sites of 0.054 um. The core sits
+2.16 um inside the die on every side, as in 2.0:
+
+=====  ==========  ===========  ==========  ======
+       width (um)  height (um)  area (um2)  aspect
+=====  ==========  ===========  ==========  ======
+die    351.324     58.320       20,489.2    6.02
+core   347.004     54.000       18,738.2    6.43
+=====  ==========  ===========  ==========  ======
+
+Against 2.0's core the strip is 19.5% longer and 16.3% lower, and the core
+area is 1.4 um2 larger. 2.1's netlist has 6,343.6 um2 of standard cells, so
+with the 3,532 um2 of macros it starts at (6,343.6 + 3,532) / 18,738.2 =
+52.7%, as in 2.0's outline. Macro halos count as free area, as in
+`Floorplan`_. The floorplan check holds this figure within one point of 52%,
+so the synthesized cells of 3.0 can grow to about 6,399 um2 (53.0%) and no
+further. Buffers and duplicate drivers that placement repair adds are not in
+the figure, because it is taken from synthesis.
+
+The flow takes the outline from its outline option
+(``FLOW_OUTLINE=347.004x54.000``), which sets the die, the core and the core
+aspect that the floorplan check expects (6.43 here, 4.5 when the option is
+unset). The check then misses on any other die or core, as it does for the
+frozen outline.
+
+Bands and macros
+~~~~~~~~~~~~~~~~
+
+The bands follow the data flow from west to east as in 2.1. Each band is at
+least as wide as its macros and their pin channels need. In 3.0 the feedback
+and mapper band, the assembly band and the output band are held at that width,
+and the other three share the rest of the core by their units' synthesized
+area. Over 54 um of rows, a band of a given area is 19.5% wider than in 2.0's
+outline.
+
+==================  ================  ===================
+band (from west)    x (um)            width its macros
+                                      need (um)
+==================  ================  ===================
+feedback, mapper    2.2 to 40.8       38.6
+assembly            40.8 to 81.6      40.9
+forward transform   81.6 to 146.9     28.9
+reorder, equalizer  146.9 to 245.6    60.0
+inverse transform   245.6 to 308.3    28.9
+output              308.3 to 349.2    40.9
+==================  ================  ===================
+
+The 14 macros are placed as below. x is the macro's west side, from the die's
+west edge. Each macro is flush with its core edge and has a 2 um halo, and its
+pins face the logic that uses it with a pin channel of at least 10 um on that
+side. The two 64-sample lines sit 0.032 um below the north core edge, because
+their origin is rounded down to the 0.048 um pitch on which their pins land on
+M4 tracks.
+
+=================================  ==================  ============  =====  =======  ===========  ====
+macro                              master              size (um)     edge   x (um)   orientation  pins
+=================================  ==================  ============  =====  =======  ===========  ====
+pilot RAM                          fakeram7_256x32     8.36 x 42.0   north  2.160    MY           east
+feedback FIFO                      fakeregfile_32x46   6.08 x 16.8   south  22.680   MY           east
+assembly buffer X                  fakeregfile_128x64  8.36 x 33.6   north  50.760   R0           west
+assembly buffer Y                  fakeregfile_128x64  8.36 x 33.6   south  71.280   R0           west
+forward transform, 64-sample line  fakeregfile_64x64   8.36 x 28.0   north  83.808   MY           east
+forward transform, 32-sample line  fakeregfile_32x46   6.08 x 16.8   south  92.448   MY           east
+reorder X                          fakeregfile_128x64  8.36 x 33.6   north  146.934  MY           east
+reorder Y                          fakeregfile_128x64  8.36 x 33.6   south  167.778  R0           west
+coefficient bank 0                 fakeram7_128x64     16.72 x 21.6  north  226.908  R0           west
+coefficient bank 1                 fakeram7_128x64     16.72 x 21.6  south  226.908  R0           west
+inverse transform, 64-sample line  fakeregfile_64x64   8.36 x 28.0   north  247.806  MY           east
+inverse transform, 32-sample line  fakeregfile_32x46   6.08 x 16.8   south  256.446  MY           east
+output reorder X                   fakeregfile_128x64  8.36 x 33.6   north  308.286  MY           east
+output reorder Y                   fakeregfile_128x64  8.36 x 33.6   south  328.806  MY           east
+=================================  ==================  ============  =====  =======  ===========  ====
+
+What the lower height changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their sizes, so the tall ones leave less room above or below
+them than in 2.0's outline. This matters in three places, and the power grid
+changes with the length.
+
+The pilot RAM is 42.0 um tall and sits at the north edge, from y 14.16 to
+56.16 um. That leaves 12.0 um of core under it, and 10.0 um of rows (37 rows)
+under its halo, which are free for the mapper band's cells. The feedback FIFO
+at the south edge reaches y 20.96 um with its halo, above the RAM's lower
+side, so it cannot share an x range with the RAM or with the RAM's pin
+channel, which runs to x 20.52 um. The FIFO therefore starts at x 22.68 um,
+further into its band.
+
+In each transform, the 64-sample line (28.0 um tall, at the north edge) and
+the 32-sample line (16.8 um, at the south edge) would leave 9.17 um between
+them in one x range, less than the 10 um channel that two macros sharing an x
+range must keep. The 32-sample line moves east and starts 0.28 um past the
+64-sample line's east side, under that line's pin channel (x 92.448 against
+92.168 um in the forward transform, 256.446 against 256.166 um in the inverse
+one).
+
+The equalizer's two coefficient banks are 21.6 um tall and share the x range
+from 226.908 to 243.628 um, one at each edge. They keep 10.8 um between them
+(y 23.76 to 34.56 um), which meets the 10 um channel, and 6.8 um of rows are
+left between their halos. The 33.6 um register files still never share an x
+range.
+
+The power grid keeps its layers and strap pitches. M8 runs along the strip and
+has five straps a rail over the lower core. M9 runs across it at a pitch of
+21.6 um, so the longer strip has 16 M9 straps a rail, against 14 in 2.1, and
+these are still the block's supply pins.
+
+Pins
+~~~~
+
+Every port is on the edge, on the layer and in the order of 2.1, and each
+interface keeps the share of its edge that it has in 2.1. The positions are
+new, since the north and south edges are longer and the west and east edges
+shorter. Positions below are pin centres from the die's south-west corner, in
+x on the north and south edges and in y on the west and east edges. North and
+south pins are on M5, west and east pins on M4.
+
+==========================================  =====  =====  ==========  ==========
+pins                                        edge   count  first (um)  last (um)
+==========================================  =====  =====  ==========  ==========
+``fr_valid``, ``fr_first``, ``fr_data``,    north  19     15.036      103.788
+``fr_ready``
+``rst_half_n``, ``clk_half``, ``clk_dsp``,  north  4      170.460     180.876
+``rst_dsp_n``
+``scan_en``, ``scan_mode``, ``scan_in``     north  10     194.220     216.108
+``scan_out``                                south  8      108.012     132.300
+``dac_*``                                   south  45     235.788     337.596
+``rst_rx_n``, ``clk_rx``, ``fb_valid``,     west   35     4.572       20.268
+``fb_data``
+``rst_apb_n``, ``clk_apb``, ``apb_*``       east   83     7.836       50.508
+==========================================  =====  =====  ==========  ==========
+
+The clock pins stay at the middle of the north edge, with ``clk_half`` at x
+173.916 um and ``clk_dsp`` at 177.420 um on either side of the die's middle at
+175.662 um. The ends of the core are 173.5 um from them along the strip,
+against 145.2 um in 2.1, so the clock tree reaches further. The 35 west pins
+are 0.432 to 0.480 um apart and the 83 east pins 0.480 to 0.528 um, at least
+nine M4 track pitches of 0.048 um.
 
 Sign-off
 --------

@@ -7,9 +7,24 @@ import sys
 import odb
 from openroad import Design, Tech
 
-# Frozen outline in um, from the specification's floorplan section
+# Frozen outline in um, from the specification's floorplan section, and the
+# core aspect that goes with it
 FROZEN_DIE = (0.0, 0.0, 294.678, 68.850)
 FROZEN_CORE = (2.160, 2.160, 292.518, 66.690)
+ASPECT = 4.5
+DIE_MARGIN_UM = 2.16
+
+# A derivative's outline, as the floorplan stage takes it: FLOW_OUTLINE
+# gives the core as WIDTHxHEIGHT in um, with the die the same margin outside
+# it, and sets the aspect that is expected with it
+if os.environ.get("FLOW_OUTLINE"):
+    match = re.fullmatch(r"(\d+\.\d+)x(\d+\.\d+)", os.environ["FLOW_OUTLINE"])
+    if match is None:
+        sys.exit(f"MISS FLOW_OUTLINE {os.environ['FLOW_OUTLINE']!r} is not WIDTHxHEIGHT in um")
+    width, height = float(match.group(1)), float(match.group(2))
+    FROZEN_CORE = (DIE_MARGIN_UM, DIE_MARGIN_UM, DIE_MARGIN_UM + width, DIE_MARGIN_UM + height)
+    FROZEN_DIE = (0.0, 0.0, width + 2 * DIE_MARGIN_UM, height + 2 * DIE_MARGIN_UM)
+    ASPECT = width / height
 OUTLINE_TOLERANCE_UM = 0.001
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
@@ -76,8 +91,8 @@ utilization = (cell_area + MACRO_AREA_UM2) / (core_width * core_height)
 print(f"utilization at the floorplan {utilization:.3f}, core {core_width:.2f} x {core_height:.2f} um")
 if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
     miss(f"utilization at the floorplan is {utilization:.3f}, not {UTILIZATION}")
-if abs(core_width / core_height - 4.5) > 0.05:
-    miss(f"core aspect is {core_width / core_height:.2f}, not 4.5")
+if abs(core_width / core_height - ASPECT) > 0.05:
+    miss(f"core aspect is {core_width / core_height:.2f}, not {ASPECT:.2f}")
 
 # Macros: inside the core, flush north or south, pins facing their logic
 macros = []

@@ -46,10 +46,15 @@ if {[llength $sram_gates] > 0} {
 # SLVT buffers keep the insertion of the long clk_dsp tree within 350 ps at
 # the slow corner.
 set clock_buffer BUFx12_ASAP7_75t_SL
+set cluster_args {}
+if {[info exists ::env(CTS_CLUSTER_DIAMETER_UM)] && $::env(CTS_CLUSTER_DIAMETER_UM) ne ""} {
+  set cluster_args [list -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM)]
+}
 clock_tree_synthesis \
   -buf_list $clock_buffer \
   -root_buf $clock_buffer \
   -sink_clustering_enable \
+  {*}$cluster_args \
   -repair_clock_nets \
   -apply_ndr none
 
@@ -221,6 +226,9 @@ read_constraints
 # The HB delay cells, barred with the other thin cells, are freed for hold.
 source flow/report.tcl
 set setup_margin 10
+if {[info exists ::env(SETUP_MARGIN_PS)] && $::env(SETUP_MARGIN_PS) ne ""} {
+  set setup_margin $::env(SETUP_MARGIN_PS)
+}
 set hold_margin 8
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -setup -setup_margin $setup_margin

@@ -7,6 +7,9 @@ set reports $::env(FLOW_DIR)/reports
 
 # Settings
 set setup_margin 20
+if {[info exists ::env(SETUP_MARGIN_PS)] && $::env(SETUP_MARGIN_PS) ne ""} {
+  set setup_margin [expr {$::env(SETUP_MARGIN_PS) + 10}]
+}
 set max_displacement 20
 
 detailed_placement -max_displacement $max_displacement

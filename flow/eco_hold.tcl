@@ -15,6 +15,16 @@ set spef $::env(FLOW_DIR)/10_eco_before.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# Release 3.0 first swaps the cells of its worst setup paths to SLVT
+# (SETUP_ECO, with its margin in SETUP_ECO_MARGIN_PS); 1.0 to 2.1 leave it
+# unset. The swaps go inside the incremental routing session, so that the
+# nets of the swapped cells are routed again with the new delay cells' nets.
+set setup_eco [expr {[info exists ::env(SETUP_ECO)] && $::env(SETUP_ECO) ne ""}]
+if {$setup_eco} {
+  global_route -start_incremental
+  source $::env(SETUP_ECO)
+}
+
 # Endpoints within the margin at FF, and the setup slack they can give up.
 # The margin covers the difference seen between this timing and sign-off's
 # (u_equalizer.block[3][6] read +7.9 ps here and -0.3 ps there in final-b).
@@ -103,7 +113,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-global_route -start_incremental
+if {!$setup_eco} {
+  global_route -start_incremental
+}
 set count 0
 foreach group $groups {
   set db_pin [sta::sta_to_db_pin [lindex $group 0]]

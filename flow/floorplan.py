@@ -20,6 +20,15 @@ CORE_HEIGHT_UM = 64.530
 MACRO_AREA_UM2 = 3532.0
 DIE_MARGIN_UM = 2.16
 
+# A derivative's outline: FLOW_OUTLINE gives its core as WIDTHxHEIGHT in um,
+# with the die the same margin outside it. Releases 1.0 to 2.1 leave it
+# unset and keep the frozen outline above.
+if os.environ.get("FLOW_OUTLINE"):
+    match = re.fullmatch(r"(\d+\.\d+)x(\d+\.\d+)", os.environ["FLOW_OUTLINE"])
+    if match is None:
+        sys.exit(f"FLOORPLAN ERROR: FLOW_OUTLINE {os.environ['FLOW_OUTLINE']!r} is not WIDTHxHEIGHT in um")
+    CORE_WIDTH_UM, CORE_HEIGHT_UM = float(match.group(1)), float(match.group(2))
+
 # Macro spacing
 CHANNEL_UM = 10.0
 HALO_UM = 2.0

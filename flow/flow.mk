@@ -18,7 +18,26 @@ PDN_HOOK ?=
 PLACE_HOOK ?=
 HOLD_MARGIN_PS ?=
 HOLD_SETUP_RESERVE_PS ?=
-export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS SYNTH_OPTIONS PDN_HOOK PLACE_HOOK HOLD_MARGIN_PS HOLD_SETUP_RESERVE_PS
+# Release 3.0's outline: the core as WIDTHxHEIGHT in um, which the floorplan
+# and its check take together; 1.0 to 2.1 leave it unset.
+FLOW_OUTLINE ?=
+# Release 3.0's repair and tree settings: the setup margin of timing repair
+# after the tree (the placement's repair takes 10 ps more), scan flops that
+# repair may size, the tree's largest sink cluster, the slew margin of the
+# electrical repair after global routing, and a setup ECO script with its
+# margin that the hold ECO stage runs first; 1.0 to 2.1 leave them
+# unset. Each adds a line to the hash of the stages that read it. Scan
+# flops are sized from detailed placement on, after the electrical repair.
+SETUP_MARGIN_PS ?=
+RESIZE_SCAN_FLOPS ?=
+CTS_CLUSTER_DIAMETER_UM ?=
+REPAIR_SLEW_MARGIN_PCT ?=
+SETUP_ECO ?=
+SETUP_ECO_MARGIN_PS ?=
+export FLOW_DIR NUM_THREADS TOP FUNC_SDC SYNTH_PERIOD_PS SYNTH_OPTIONS PDN_HOOK PLACE_HOOK HOLD_MARGIN_PS HOLD_SETUP_RESERVE_PS \
+  FLOW_OUTLINE SETUP_MARGIN_PS RESIZE_SCAN_FLOPS CTS_CLUSTER_DIAMETER_UM REPAIR_SLEW_MARGIN_PCT SETUP_ECO SETUP_ECO_MARGIN_PS
+REPAIR_OPTIONS = $(strip $(if $(SETUP_MARGIN_PS),SETUP_MARGIN_PS=$(SETUP_MARGIN_PS)) $(if $(RESIZE_SCAN_FLOPS),RESIZE_SCAN_FLOPS=$(RESIZE_SCAN_FLOPS)))
+RESIZE_OPTIONS = $(if $(RESIZE_SCAN_FLOPS),RESIZE_SCAN_FLOPS=$(RESIZE_SCAN_FLOPS))
 
 OPENROAD := openroad -no_init -threads $(NUM_THREADS) -exit
 OPENROAD_PYTHON := openroad -python -threads $(NUM_THREADS) -exit
@@ -85,7 +104,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/1_synth.sha256 | $(FLOW_LIBS)
 
 # 2. Floorplan
 $(FLOW_DIR)/2_floorplan.sha256: $(FLOW_DIR)/1_synth.v FORCE
-	$(call hash_inputs,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth_units.tsv flow/floorplan.py flow/kit.py)
+	$(call hash_inputs,$(FLOW_DIR)/1_synth.v $(FLOW_DIR)/1_synth_units.tsv flow/floorplan.py flow/kit.py,$(if $(FLOW_OUTLINE),FLOW_OUTLINE=$(FLOW_OUTLINE)))
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha256
 	$(call run_step,2_floorplan,$(OPENROAD_PYTHON) flow/floorplan.py)
@@ -122,14 +141,14 @@ $(FLOW_DIR)/6_place.sha256: $(FLOW_DIR)/5_scan.odb FORCE
 	$(call hash_inputs,$(FLOW_DIR)/5_scan.odb $(FUNC_SDC) flow/load.tcl flow/global_place.tcl flow/scan.py flow/repair_design.tcl $(FLOW_SPARES) $(SPARE_NEAR) $(PLACE_HOOK))
 
 $(FLOW_DIR)/6_place.odb: $(FLOW_DIR)/6_place.sha256 | $(FLOW_LIBS)
-	$(call run_step,6_1_global_place,$(OPENROAD) flow/global_place.tcl)
+	$(call run_step,6_1_global_place,RESIZE_SCAN_FLOPS= $(OPENROAD) flow/global_place.tcl)
 	$(call run_step,6_2_stitch,$(OPENROAD_PYTHON) flow/scan.py stitch)
-	$(call run_step,6_3_repair_design,$(OPENROAD) flow/repair_design.tcl)
+	$(call run_step,6_3_repair_design,RESIZE_SCAN_FLOPS= $(OPENROAD) flow/repair_design.tcl)
 	$(if $(FLOW_SPARES),$(call run_step,6_4_spares,SPARE_NEAR="$(SPARE_NEAR)" $(OPENROAD_PYTHON) $(FLOW_SPARES) $@ $(FLOW_DIR)/logs/2_floorplan.log $@ $(FLOW_DIR)/records))
 
 # 7. Detailed placement and timing repair at both corners
 $(FLOW_DIR)/7_detail.sha256: $(FLOW_DIR)/6_place.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/6_place.odb $(FUNC_SDC) flow/load.tcl flow/detail_place.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/6_place.odb $(FUNC_SDC) flow/load.tcl flow/detail_place.tcl,$(REPAIR_OPTIONS))
 
 $(FLOW_DIR)/7_detail.odb: $(FLOW_DIR)/7_detail.sha256 | $(FLOW_LIBS)
 	$(call run_step,7_detail_place,$(OPENROAD) flow/detail_place.tcl)
@@ -139,21 +158,21 @@ $(FLOW_DIR)/reports/placement.png: $(FLOW_DIR)/7_detail.odb flow/image.py
 
 # 8. Clock trees and repair at both corners
 $(FLOW_DIR)/8_cts.sha256: $(FLOW_DIR)/7_detail.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/7_detail.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/cts.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/7_detail.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/cts.tcl,$(strip $(REPAIR_OPTIONS) $(if $(CTS_CLUSTER_DIAMETER_UM),CTS_CLUSTER_DIAMETER_UM=$(CTS_CLUSTER_DIAMETER_UM))))
 
 $(FLOW_DIR)/8_cts.odb: $(FLOW_DIR)/8_cts.sha256 | $(FLOW_LIBS)
 	$(call run_step,8_cts,$(OPENROAD) flow/cts.tcl)
 
 # 9. Global route
 $(FLOW_DIR)/9_grt.sha256: $(FLOW_DIR)/8_cts.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/8_cts.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/global_route.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/8_cts.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/global_route.tcl,$(strip $(REPAIR_OPTIONS) $(if $(REPAIR_SLEW_MARGIN_PCT),REPAIR_SLEW_MARGIN_PCT=$(REPAIR_SLEW_MARGIN_PCT))))
 
 $(FLOW_DIR)/9_grt.odb: $(FLOW_DIR)/9_grt.sha256 | $(FLOW_LIBS)
 	$(call run_step,9_grt,$(OPENROAD) flow/global_route.tcl)
 
 # 10. Detailed route
 $(FLOW_DIR)/10_drt.sha256: $(FLOW_DIR)/9_grt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/9_grt.odb flow/load.tcl flow/detail_route.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/9_grt.odb flow/load.tcl flow/detail_route.tcl,$(RESIZE_OPTIONS))
 
 $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_drt,$(OPENROAD) flow/detail_route.tcl)
@@ -164,7 +183,7 @@ $(FLOW_DIR)/10_drt.odb: $(FLOW_DIR)/10_drt.sha256 | $(FLOW_LIBS)
 HOLD_ECO_SETTINGS ?=
 
 $(FLOW_DIR)/10_eco.sha256: $(FLOW_DIR)/10_drt.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb $(FUNC_SDC) flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS),$(strip $(if $(HOLD_MARGIN_PS),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(if $(HOLD_SETUP_RESERVE_PS),HOLD_SETUP_RESERVE_PS=$(HOLD_SETUP_RESERVE_PS))))
+	$(call hash_inputs,$(FLOW_DIR)/10_drt.odb $(FUNC_SDC) flow/load.tcl flow/eco_extract.tcl flow/eco_hold.tcl $(HOLD_ECO_SETTINGS) $(SETUP_ECO),$(strip $(if $(SETUP_ECO_MARGIN_PS),SETUP_ECO_MARGIN_PS=$(SETUP_ECO_MARGIN_PS)) $(if $(HOLD_MARGIN_PS),HOLD_MARGIN_PS=$(HOLD_MARGIN_PS)) $(if $(HOLD_SETUP_RESERVE_PS),HOLD_SETUP_RESERVE_PS=$(HOLD_SETUP_RESERVE_PS)) $(RESIZE_OPTIONS)))
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 	$(call run_step,10_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
@@ -173,7 +192,7 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha256 | $(FLOW_LIBS)
 
 # 11. Filler cells, extraction and the final timing
 $(FLOW_DIR)/final.sha256: $(FLOW_DIR)/10_eco.odb FORCE
-	$(call hash_inputs,$(FLOW_DIR)/10_eco.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/fill.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/10_eco.odb $(FUNC_SDC) flow/load.tcl flow/report.tcl flow/fill.tcl,$(RESIZE_OPTIONS))
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sha256 | $(FLOW_LIBS)
 	$(call run_step,11_fill,$(OPENROAD) flow/fill.tcl)

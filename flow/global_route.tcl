@@ -9,6 +9,9 @@ set reports $::env(FLOW_DIR)/reports
 # Settings
 set layer_adjustment 0.25
 set setup_margin 10
+if {[info exists ::env(SETUP_MARGIN_PS)] && $::env(SETUP_MARGIN_PS) ne ""} {
+  set setup_margin $::env(SETUP_MARGIN_PS)
+}
 set hold_margin 8
 
 set_global_routing_layer_adjustment M2-M7 $layer_adjustment
@@ -22,7 +25,11 @@ estimate_parasitics -global_routing
 # Cells that the repair adds or moves are routed again incrementally.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
-repair_design
+if {[info exists ::env(REPAIR_SLEW_MARGIN_PCT)] && $::env(REPAIR_SLEW_MARGIN_PCT) ne ""} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+} else {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement -max_displacement 20

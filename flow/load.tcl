@@ -24,6 +24,13 @@ proc load_design {odb} {
   read_db $odb
 
   set_dont_use $dont_use
+
+  # Release 3.0 lets repair size the scan flops (RESIZE_SCAN_FLOPS), since a
+  # launch flop behind a wide fanout is otherwise stuck at the size that scan
+  # insertion gave it. The other flops and the clock gates stay barred.
+  if {[info exists ::env(RESIZE_SCAN_FLOPS)] && $::env(RESIZE_SCAN_FLOPS) eq "1"} {
+    unset_dont_use [get_lib_cells SDFH*]
+  }
   source $platform/setRC.tcl
   set_routing_layers -signal M2-M7 -clock M4-M7
 }

@@ -9,7 +9,12 @@ set out $::env(MEASURE_DIR)
 set path_limit $::env(MEASURE_PATH_LIMIT)
 set seq_dir $::env(MEASURE_SEQ_DIR)
 
+# Parasitics: a SPEF file, or "placement" for wires estimated from the
+# placement as the flow's tree and repair steps estimate them
 foreach {what file} [list database $odb parasitics $spef constraints $sdc] {
+  if {$what eq "parasitics" && $file eq "placement"} {
+    continue
+  }
   if {![file isfile $file]} {
     puts "MISS measure: the $what file $file does not exist"
     exit 1
@@ -49,14 +54,24 @@ foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $odb
-set ::clock_tree_built 1
+
+# A database from before the tree is timed with ideal clocks.
+set ::clock_tree_built [expr {![info exists ::env(MEASURE_IDEAL_CLOCKS)] || $::env(MEASURE_IDEAL_CLOCKS) ne "1"}]
 
 # A warning from the constraints or the parasitics fails the session, so that
 # a damaged SDC or a SPEF of another database is never timed. The parasitics
 # are read before the constraints as well, so that each port budget counts
 # from the register that the sign-off takes as the mean arrival, and again
 # after them, since set_load is not timed until they are read again.
-foreach command [list [list read_spef $spef] [list read_sdc $sdc] [list read_spef $spef]] {
+if {$spef eq "placement"} {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_wire_rc -signal -layer M3
+  set parasitics [list estimate_parasitics -placement]
+} else {
+  set parasitics [list read_spef $spef]
+}
+foreach command [list $parasitics [list read_sdc $sdc] $parasitics] {
   tee -variable log $command
   set warnings [regexp -all -inline -line {^.*(?:WARNING|Warning|ERROR|Error).*$} $log]
   if {[llength $warnings] > 0} {
@@ -180,6 +195,31 @@ foreach pin [all_registers -clock_pins] {
 }
 close $stream
 file rename -force $out/clock_pins.tsv.next $out/clock_pins.tsv
+
+# The leaf wire of every register clock pin: its arrival less the arrival
+# at the output that drives its net, early and late
+set stream [open $out/leaf_wires.tsv.next w]
+puts $stream "# pin\tdriver\tearly_ps\tlate_ps"
+foreach pin [all_registers -clock_pins] {
+  set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  set values {}
+  foreach property {arrival_min_rise arrival_max_rise} {
+    set at_pin [get_property $pin $property]
+    set at_driver [get_property $driver $property]
+    if {[string is double -strict $at_pin] && [string is double -strict $at_driver] && abs($at_pin) < 1e20 && abs($at_driver) < 1e20} {
+      lappend values [format %.3f [expr {$at_pin - $at_driver}]]
+    }
+  }
+  if {[llength $values] == 2} {
+    puts $stream "[get_full_name $pin]\t[get_full_name $driver]\t[join $values \t]"
+  }
+}
+close $stream
+file rename -force $out/leaf_wires.tsv.next $out/leaf_wires.tsv
 
 # Worst setup path of each kind that the classification names, whatever its
 # slack, one per path group

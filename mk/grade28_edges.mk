@@ -133,11 +133,13 @@ G28_CASES := build/grade28/cases
 
 grade28-cases: $(G28_CASES)/cases.sha256
 
-$(G28_CASES)/cases.sha256: $(EDGES_BENCH_SRC)/patched.sha256 $(wildcard grade28/cases/saturation/*.hex)
+# The saturation case reaches the 1.2 copy with the other cases. Only the
+# case folders are copied, so the generator, check and counter beside them in
+# tests/cases stay out of the bench's data.
+$(G28_CASES)/cases.sha256: $(EDGES_BENCH_SRC)/patched.sha256 $(wildcard tests/cases/saturation/*.hex)
 	@rm -rf $(G28_CASES)
 	@mkdir -p $(G28_CASES)
-	cp -r $(EDGES_BENCH_SRC)/tests/cases/. $(G28_CASES)/
-	cp -r grade28/cases/saturation $(G28_CASES)/
+	cp -r $(EDGES_BENCH_SRC)/tests/cases/*/ $(G28_CASES)/
 	cd $(G28_CASES) && find . -name "*.hex" | LC_ALL=C sort | xargs sha256sum > cases.sha256
 
 # Saturation case on the 2.0 RTL, in the run that the sign-off is to make,
@@ -148,13 +150,13 @@ G28_SATURATION_PLUSARGS = +verilator+seed+1 +test=$(1) +cases=$(2) +period_ns=$(
 G28_SATURATION_RUN := apb,saturation
 
 $(G28_SATURATION_DIR)/obj/bench: $(G28_SATURATION_SOURCE)/patched.sha256 $(wildcard $(G28_SATURATION_SOURCE)/rtl/*.sv) \
-    $(EDGES_BENCH_SRC)/patched.sha256 $(patsubst %,macros/%.sv,$(EDGES_MACROS)) grade28/cases/saturation_counter.sv
+    $(EDGES_BENCH_SRC)/patched.sha256 $(patsubst %,macros/%.sv,$(EDGES_MACROS)) tests/cases/saturation_counter.sv
 	@mkdir -p $(G28_SATURATION_DIR)
 	python3 scripts/cell_models.py $(G28_SATURATION_DIR)/cells.v $$(ls $(G28_SATURATION_SOURCE)/rtl/*.sv)
 	@echo "saturation: building the bench in $(G28_SATURATION_DIR)"
 	@$(EDGES_VERILATOR) --Mdir $(G28_SATURATION_DIR)/obj $(patsubst %,macros/%.sv,$(EDGES_MACROS)) \
 	  $(G28_SATURATION_DIR)/cells.v $$(ls $(G28_SATURATION_SOURCE)/rtl/*_pkg.sv) \
-	  $$(ls $(G28_SATURATION_SOURCE)/rtl/*.sv | grep -v _pkg.sv) grade28/cases/saturation_counter.sv \
+	  $$(ls $(G28_SATURATION_SOURCE)/rtl/*.sv | grep -v _pkg.sv) tests/cases/saturation_counter.sv \
 	  $(EDGES_BENCH_SRC)/tb/txdsp_tb.sv > $(G28_SATURATION_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(G28_SATURATION_DIR)/build.log; echo "saturation: the bench did not build"; exit 1; }
 
@@ -169,12 +171,12 @@ $(G28_SATURATION_DIR)/run.log: $(G28_SATURATION_DIR)/obj/bench $(G28_CASES)/case
 	$(call g28_saturation_run,$(G28_SATURATION_RUN),$(G28_CASES),$@)
 
 # The committed case files are the generator's
-grade28-saturation: $(G28_SATURATION_DIR)/run.log grade28/cases/saturation_check.py
+grade28-saturation: $(G28_SATURATION_DIR)/run.log tests/cases/saturation_check.py
 	@rm -rf $(G28_SATURATION_DIR)/generated
-	python3 grade28/cases/gen_saturation.py --out $(G28_SATURATION_DIR)/generated
-	diff -r grade28/cases/saturation $(G28_SATURATION_DIR)/generated/saturation
+	python3 tests/cases/gen_saturation.py --out $(G28_SATURATION_DIR)/generated
+	diff -r tests/cases/saturation $(G28_SATURATION_DIR)/generated/saturation
 	@grep -E "^(case |BENCH )" $<
-	python3 grade28/cases/saturation_check.py $<
+	python3 tests/cases/saturation_check.py $<
 
 # The bench must fail on one changed sample of the expected output and on an
 # equalizer that wraps instead of saturating, and the counter's check on the
@@ -182,13 +184,13 @@ grade28-saturation: $(G28_SATURATION_DIR)/run.log grade28/cases/saturation_check
 G28_SATURATION_DAMAGED := $(G28_SATURATION_DIR)/damaged
 G28_SATURATION_FAULT := $(G28_FAULTS_DIR)/equalizer_wraps
 
-grade28-saturation-faults: $(G28_SATURATION_DIR)/obj/bench $(G28_CASES)/cases.sha256 grade28/cases/saturation_check.py \
+grade28-saturation-faults: $(G28_SATURATION_DIR)/obj/bench $(G28_CASES)/cases.sha256 tests/cases/saturation_check.py \
     $(G28_SATURATION_FAULT)/src/patched.sha256
 	@rm -rf $(G28_SATURATION_DAMAGED)
 	@mkdir -p $(G28_SATURATION_DAMAGED)/cases
-	cp -r grade28/cases/saturation $(G28_SATURATION_DAMAGED)/cases/
+	cp -r tests/cases/saturation $(G28_SATURATION_DAMAGED)/cases/
 	sed -i '2s/^\(.....\)0/\11/' $(G28_SATURATION_DAMAGED)/cases/saturation/expect.hex
-	@if cmp -s grade28/cases/saturation/expect.hex $(G28_SATURATION_DAMAGED)/cases/saturation/expect.hex; then \
+	@if cmp -s tests/cases/saturation/expect.hex $(G28_SATURATION_DAMAGED)/cases/saturation/expect.hex; then \
 	  echo "$@: expect.hex is not damaged"; \
 	  exit 1; \
 	fi
@@ -199,7 +201,7 @@ grade28-saturation-faults: $(G28_SATURATION_DIR)/obj/bench $(G28_CASES)/cases.sh
 	  exit 1; \
 	fi
 	$(call g28_saturation_run,workload,$(G28_CASES),$(G28_SATURATION_DAMAGED)/workload.log)
-	@if python3 grade28/cases/saturation_check.py $(G28_SATURATION_DAMAGED)/workload.log \
+	@if python3 tests/cases/saturation_check.py $(G28_SATURATION_DAMAGED)/workload.log \
 	  > $(G28_SATURATION_DAMAGED)/workload.check 2>&1; then \
 	  cat $(G28_SATURATION_DAMAGED)/workload.check; \
 	  echo "$@: the saturation check passed on the workload"; \

@@ -42,9 +42,10 @@ ci-early:
 	$(SIGNOFF) --early $(FLOW_PLACED_ODB)
 
 # Each step runs even when an earlier one fails, and the last line counts them.
-# CI takes the function checks of 2.1 and its flow to placement. The released
-# releases' function checks run in their sign-off targets and the release run.
-CI_STEPS := grade28-function grade28-place grade28-early grade28-placed-check
+# CI takes the function checks of the newest RTL (2.1's, which 3.0 shares)
+# and the 3.0 flow to placement. The released releases' function checks and
+# flows run in their sign-off targets and the release run.
+CI_STEPS := h58-function h58-place h58-early h58-placed-check
 
 ci:
 	@passed=0; failed=0; \

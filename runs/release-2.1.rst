@@ -105,6 +105,12 @@ mean clock arrival, SS                   clk_dsp 245.5, clk_half 241.9,
                                          clk_rx 137.6, clk_apb 227.9 ps
 =======================================  ===================================
 
+The 18 bench items are the sign-off's own count: the 12 bench runs of the
+design file, the check that the block stands once as the bench's ``dut``,
+one item for each of the four clocks' applied periods and one for the reset.
+The 12 runs hold 19 cases, the 18 locked ones and the project's saturation
+case, which the README counts as "19 cases in 12 runs".
+
 Power at the workload
 ---------------------
 

@@ -31,6 +31,22 @@ txdsp-28g,setup_slack_ns,0.010589
 txdsp-28g,synth_cells,51241
 txdsp-28g,timed_endpoints,26181
 txdsp-28g,wire_length_um,254440
+txdsp-h58,bench_block_cycles,128
+txdsp-h58,bench_latency_cycles,560
+txdsp-h58,bench_latency_spread_cycles,0
+txdsp-h58,cell_area_um2,7233.15
+txdsp-h58,core_area_um2,18738.2
+txdsp-h58,die_area_um2,20489.2
+txdsp-h58,excepted_endpoints,2644
+txdsp-h58,exceptions,34
+txdsp-h58,hold_slack_ns,0.008301
+txdsp-h58,max_delays_ns,13.851
+txdsp-h58,period_ns,0.857
+txdsp-h58,power_mw,111.64
+txdsp-h58,setup_slack_ns,0.021125
+txdsp-h58,synth_cells,51241
+txdsp-h58,timed_endpoints,26181
+txdsp-h58,wire_length_um,286832
 txdsp-lowpower,bench_block_cycles,128
 txdsp-lowpower,bench_latency_cycles,560
 txdsp-lowpower,bench_latency_spread_cycles,0

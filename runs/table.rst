@@ -396,3 +396,36 @@ as the sign-off command's ``placed_cells`` does, and include the 14 macros.
      - 7,179
      - 53,043
      - :doc:`release-2.1`
+   * - measure-3.0
+     - 12
+     - 2.1's netlist and settings in the 3.0 outline, to the tree (runs A and B), and tree-stage trials E1 to E3: repair to a 30 ps margin kept
+     - +10.3
+     - 0
+     - +8.02 / 0
+     - 0
+     - not run
+     - 
+     - 
+     - :doc:`measure-3.0`
+   * - h58-1
+     - 12
+     - E1's settings to GDS, sign-off: floorplan-check miss at equalizer bank 1, hold under +8 ps, two slew misses; shared scripts checked against release-2.1
+     - +29.9
+     - 0
+     - +6.87 / 0
+     - 0
+     - 0
+     - 7,211
+     - 
+     - :doc:`h58-1`
+   * - h58-2
+     - 12
+     - cells behind the SRAMs moved to their pin side, setup ECO of SLVT swaps, hold margin 11 ps with padded delay cells, slew and clock-leaf repair in the ECO: SIGNOFF PASS with --record
+     - +21.1
+     - 0
+     - +8.30 / 0
+     - 0
+     - 0
+     - 7,233
+     - 53,742
+     - :doc:`h58-2`

@@ -6,15 +6,18 @@ symbol words, codes symbol pairs across the X and Y polarizations (Alamouti),
 inserts pilots and the burst preamble, transforms each 64-point block, applies
 one widely-linear multiply per bin, transforms back, discards the overlap and
 drives four 8-bit DAC codes. It is one flat hard block in ASAP7 at 1.0417 GHz
-(1.1667 GHz in release 2.1, the 28 GBd grade) with 14 SRAM macros, a 12-bit
-transform word and four clocks, timed in a functional and a scan-shift mode.
+(1.1667 GHz in releases 2.1 and 3.0, the 28 GBd grade) with 14 SRAM macros, a
+12-bit transform word and four clocks, timed in a functional and a
+scan-shift mode. Release 3.0 is the 28 GBd engine in the second
+transmitter's lower outline, 351.324 x 58.320 um.
 
-![Release 2.1, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-2.1.png)
+![Release 3.0, routed: the 17 SRAM clock gates marked red, each by a square at its macro's clock pins; west to east: feedback and mapper, assembly, forward transform, reorder and equalizer, inverse transform, output](doc/images/routed-3.0.png)
 
-The picture is the routed block of release 2.1 (run release-2.1), made by
+The picture is the routed block of release 3.0 (run h58-2), made by
 `eco/swapdone/image.py` with each of the 17 SRAM clock gates marked by a red
-square (M4 to M7 shown), and reduced by `make grade28-image` from the build
-of that run. The 2.0 picture is `doc/images/routed-2.0.png`, the 1.2 picture
+square (M4 to M7 shown), and reduced by `make h58-image` from the build of
+that run. The 2.1 picture is `doc/images/routed-2.1.png` (run release-2.1),
+the 2.0 picture `doc/images/routed-2.0.png`, the 1.2 picture
 `doc/images/routed-1.2.png`, the 1.1 picture `doc/images/routed-1.1.png` and
 the 1.0 picture `doc/images/routed.png`.
 
@@ -74,6 +77,22 @@ the grade's locked limits, keeps ports, pins, pin order and outline of the
 2.0 database in its `[frozen]` table, and has a goal of at most 120 mW at
 the workload.
 
+Release 3.0 is release 2.1 laid out again in the outline of the ONU
+family's second transmitter, whose engines stack at a smaller pitch: die
+351.324 x 58.320 um, core 347.004 x 54.000 um (2.0's core area rounded up to
+whole sites), with 2.1's RTL, clocks, constraints, ports, edges and pin
+order. It is a derivative with its own abstract and pin positions, not a
+drop-in for 2.1. The shared flow lays it out in `build/h58/flow` with 2.1's
+options and options that 1.0 to 2.1 leave unset: the outline, timing repair
+to a 30 ps setup margin with the scan flops free to be sized, a placement
+step that moves every cell on an SRAM pin that lies behind the SRAM to its
+pin side, a 10% slew margin after global routing, a setup ECO of SLVT swaps
+on the routed database, and a hold ECO margin of 11 ps. `make h58-signoff`
+signs it off with its own configuration (`h58/txdsp-h58.toml`, name
+`txdsp-h58`), which includes the locked limits of the new outline (die
+height, die area and core area among its goals) and keeps ports and pin
+order of the 2.1 database in its `[frozen]` table. 3.0 is signed off in its development run (h58-2) and has not been through a release run.
+
 Run release-2.1 cloned main at commit 586b98b into a new folder
 with an empty `build/` and ran one command, `make -j4 release NUM_THREADS=8
 SIGNOFF_JOBS=4`, which exited 0 after 2 h 19 min. It builds the 1.0
@@ -124,44 +143,53 @@ from run release-1.1 (commit 22dd063), the 1.0 column from run release-1.0
 which also rebuilt 1.0 and 1.1 and gave their figures again. The 2.0 column
 is from run release-2.0 (commit ef2c0a8), which rebuilt and signed off 1.0,
 1.1 and 1.2 as well and gave their figures again. The 2.1 column is from run
-release-2.1 (commit 586b98b), timed at the grade's periods.
+release-2.1 (commit 586b98b), timed at the grade's periods. The 3.0 column is
+from the development run h58-2, timed at the same periods, whose sign-off
+wrote the committed record rows of txdsp-h58 and whose views are the
+committed ones in `h58/views/`. No release run has repeated it yet.
 
-| target | limit | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
-|---|---|---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
-| functional clock periods, clk_dsp and clk_half | the release's limits | 857 ps, 1,714 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | `signoff/*.limits.toml` |
-| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | 128 | bench workload |
-| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | 560 | 560 | bench workload |
-| latency spread | 0 | 0 | 0 | 0 | 0 | 0 | bench workload and pacing |
-| setup, both modes, every corner | no violation | +10.6 ps at SS (func) | +25.4 ps at SS (func) | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
-| hold, both modes, every corner | no violation | +8.47 ps worst (FF) | +8.05 ps worst (FF) | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
-| hold cells | under 10% of std-cell area | 1.47% (1,084 cells) | 1.40% (1,002 cells) | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
-| skew over clk_dsp and clk_half sinks | 80 ps | 56 ps at SS | 57 ps at SS | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
-| insertion delay | 350 ps each | at most 287 ps | at most 290 ps | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
-| SLVT share | at most 35% | 19.6% of cells (spares apart) | 17.8% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
-| utilization, start and final | 52% at start | 52.7%, 57.7% | 52.7%, 57.6% (0.43% spares) | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
-| die area (frozen outline) | at most 20,289 um2 | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
-| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | ports, pins, order, outline: 4 of 4, against 2.0 | ports, pins, order, outline: 4 of 4 | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
-| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | laid out again | laid out again | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
-| equivalence with the patched netlist and RTL | proved | `equiv` and `rtl` passed | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
-| static IR drop, 3 mW per SRAM | 3% per rail | VDD 1.80%, VSS 1.83% | VDD 2.84%, VSS 2.16% | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
-| DRC and LVS | clean | clean | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
-| placed cells (`placed_cells`) | about 50,000 | 53,043 (767 spares, 17 SRAM gates) | 52,531 (767 spares, 17 SRAM gates) | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
-| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 19 cases in 12 runs, 100.0% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 99.6% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
-| power at the workload (TT) | 2.0 and 2.1: at most 120 mW | 111.26 mW at 857 ps | 104.15 mW | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
-| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+| target | limit | 3.0 (h58-2) | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) | 1.1 (release-1.1) | 1.0 (release-1.0) | from |
+|---|---|---|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | sign-off command, release bars |
+| functional clock periods, clk_dsp and clk_half | the release's limits | 857 ps, 1,714 ps | 857 ps, 1,714 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | 960 ps, 1,920 ps | `signoff/*.limits.toml` |
+| throughput (`bench_block_cycles`) | 128 cycles | 128 | 128 | 128 | 128 | 128 | 128 | bench workload |
+| latency (`bench_latency_cycles`) | 640 cycles | 560 | 560 | 560 | 560 | 560 | 560 | bench workload |
+| latency spread | 0 | 0 | 0 | 0 | 0 | 0 | 0 | bench workload and pacing |
+| setup, both modes, every corner | no violation | +21.1 ps at SS (func) | +10.6 ps at SS (func) | +25.4 ps at SS (func) | +34.7 ps at SS (func) | +34.7 ps at SS (func) | +34.5 ps | sign-off command |
+| hold, both modes, every corner | no violation | +8.30 ps worst (FF) | +8.47 ps worst (FF) | +8.05 ps worst (FF) | +8.0 ps worst (FF) | +8.0 ps worst (FF) | +7.8 ps (TT) | sign-off command |
+| hold cells | under 10% of std-cell area | 1.98% (1,607 cells) | 1.47% (1,084 cells) | 1.40% (1,002 cells) | 1.42% (1,009 cells) | 1.42% (1,009 cells) | 1.42% (1,007) | `make checks` |
+| skew over clk_dsp and clk_half sinks | 80 ps | 61 ps at SS | 56 ps at SS | 57 ps at SS | 54 ps at SS | 54 ps at SS | 54 ps | `make checks` |
+| insertion delay | 350 ps each | at most 297 ps | at most 287 ps | at most 290 ps | at most 282 ps | at most 282 ps | 282 ps | `make checks` |
+| SLVT share | at most 35% | 19.5% of cells (spares apart) | 19.6% of cells (spares apart) | 17.8% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% of cells (spares apart) | 18.4% | `make checks` |
+| utilization, start and final | 52% at start | 52.7%, 58.0% (0.42% spares) | 52.7%, 57.7% | 52.7%, 57.6% (0.43% spares) | 52.4%, 57.3% (0.36% spares) | 52.4%, 57.3% (0.37% spares) | 52.4%, 56.8% | `make checks` |
+| die area (frozen outline) | at most 20,289 um2 | 20,489.2 um2 in its own outline, 58.320 um high | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2, unchanged | 20,288.6 um2 | sign-off command, goals |
+| frozen ports, pins, order, outline, placement, clock tree (1.2: base layers, M8, V8, M9) | unchanged but listed exceptions | ports, pin order: 2 of 2, against 2.1 | ports, pins, order, outline: 4 of 4, against 2.0 | ports, pins, order, outline: 4 of 4 | 11 of 11, with base layers, M8, V8, M9 | 7 of 7 | not judged | sign-off command (`frozen`) |
+| cells added, moved, removed | 1.1: 751, 0, 5 at most; 1.2: 0, 0, 0 | laid out again | laid out again | laid out again | 0, 0, 0 (and 0 resized) | 750, 0, 5 | | sign-off command (`goals`) |
+| equivalence with the patched netlist and RTL | proved | `equiv` and `rtl` passed | `equiv` and `rtl` passed | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | `equiv` 6 of 6, `rtl` 7 of 7 | 1.0 RTL | sign-off command |
+| static IR drop, 3 mW per SRAM | 3% per rail | VDD 1.98%, VSS 1.69% | VDD 1.80%, VSS 1.83% | VDD 2.84%, VSS 2.16% | VDD 2.91%, VSS 2.21% | VDD 2.91%, VSS 2.21% | 2.91%, 2.21% | sign-off command |
+| DRC and LVS | clean | clean | clean | clean | clean | clean (SRAMs are LEF-only) | clean | sign-off command |
+| placed cells (`placed_cells`) | about 50,000 | 53,742 (754 spares, 17 SRAM gates) | 53,043 (767 spares, 17 SRAM gates) | 52,531 (767 spares, 17 SRAM gates) | 51,950 (20 spares used, 643 left) | 51,950 (85 ECO, 663 spare, 2 hold) | 51,205 | sign-off command |
+| bench, coverage, mutants | all pass, 90%, 26/30 and 14/20 | 19 cases in 12 runs, 100.0% of lines, 26/30 and 20/20 | 19 cases in 12 runs, 100.0% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 99.6% of lines, 26/30 and 20/20 | 18 cases in 12 runs, 100%, 28/30 and 20/20 | 15 cases in 12 runs, 100%, 28/30 and 20/20 | 12 of 12, 100%, 28/30, 20/20 | sign-off command |
+| power at the workload (TT) | 2.0 to 3.0: at most 120 mW | 111.64 mW at 857 ps | 111.26 mW at 857 ps | 104.15 mW | 138.4 mW | 138.4 mW, of which SRAMs 109.1 | 138.4 mW | sign-off command |
+| hand-off views | built by make, committed ones equal | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7 equal, 8 of 8 read-backs | 7 of 7, 8 of 8 | `rebuilt`, `make eco-views-check` |
+
+The bench row counts cases and runs: 2.1 and 3.0 run 19 cases (the 18
+locked ones and the project's saturation case) in the 12 runs of the design
+file. The sign-off's bench check counts 18 items for them, the 12 runs, the
+check that the block stands once as the bench's `dut`, the applied period
+of each of the four clocks and the reset.
 
 Power at the workload by group, from the sign-off command at TT. The 2.1
-workload runs with clk_dsp at 857 ps, the others at 960 ps:
+and 3.0 workloads run with clk_dsp at 857 ps, the others at 960 ps:
 
-| group (mW) | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) |
-|---|---|---|---|
-| SRAMs (42.0 of it the specification's 3 mW each) | 80.44 | 76.81 | 109.08 |
-| clock network | 8.22 | 7.52 | 7.81 |
-| registers | 10.93 | 9.89 | 10.48 |
-| logic | 11.66 | 9.93 | 11.08 |
-| total | 111.26 | 104.15 | 138.45 |
-| of which leakage | 1.95 | 1.94 | 1.94 |
+| group (mW) | 3.0 (h58-2) | 2.1 (release-2.1) | 2.0 (release-2.0) | 1.2 (release-1.2) |
+|---|---|---|---|---|
+| SRAMs (42.0 of it the specification's 3 mW each) | 80.43 | 80.44 | 76.81 | 109.08 |
+| clock network | 8.32 | 8.22 | 7.52 | 7.81 |
+| registers | 11.04 | 10.93 | 9.89 | 10.48 |
+| logic | 11.84 | 11.66 | 9.93 | 11.08 |
+| total | 111.64 | 111.26 | 104.15 | 138.45 |
+| of which leakage | 1.95 | 1.95 | 1.94 | 1.94 |
 
 The ideal of 2.0, 1.2 with every idle SRAM clock edge removed, is 106.20 mW
 (run measure-1.2); 2.0 is 2.05 mW under it. The duty of each SRAM port and
@@ -196,6 +224,25 @@ committed under `grade28/views/`. The integration notes
 (`doc/integration.rst`) say what each view stands for and how to use it.
 
 ## Status
+
+Release 3.0, signed off in its development run, not yet released: release
+2.1 laid out again in the second transmitter's outline, die 351.324 x
+58.320 um, with 2.1's RTL, constraints, ports, edges and pin order. 2.1's
+netlist was first placed in the new outline with 2.1's settings (run
+measure-3.0): +10.3 ps after the tree, every endpoint under +30 ps in the
+equalizer's products and outputs, with launch stages 80 to 118 ps over the
+reference behind fanouts of 18 to 27 and about 20 ps of derate below the
+common point. Repair had stopped at its 10 ps margin. Repair to a 30 ps
+margin with the scan flops free to be sized took the tree stage to +30.1 ps
+for 1 um2. A leaf-cluster bound and a fanout bound were tried and dropped.
+Runs h58-1 and h58-2 then led to the placement step for cells behind the
+SRAMs, the slew margin, the setup ECO of SLVT swaps, the hold margin of
+11 ps with padded delay cells, and the ECO's slew and clock-leaf repair.
+The development run h58-2 gave SIGNOFF PASS for `txdsp-h58` with the record
+rows that its `--record` run wrote (+21.1 ps at SS in the functional mode,
++8.30 ps at worst (FF), 111.64 mW at 857 ps), and the own checks, floorplan check and read-back
+passed on its database. The release run of all six releases from one clone
+at one commit has not run yet, so 3.0 is not released.
 
 Release 2.1, closed: the 28 GBd grade of 2.0, with clk_dsp at 857 ps and
 clk_half at 1,714 ps in 2.0's outline and pins, from 2.0's RTL unchanged.
@@ -283,8 +330,32 @@ timing is already flat timing.
 
 ### Open items and known weaknesses
 
-Nothing is open against a limit in any release. These weaknesses are
-known and stay:
+Open for release 3.0:
+
+- The release run. 3.0's figures come from its development run h58-2, whose
+  sign-off and own checks passed at the development bars. No run has yet
+  signed off 1.0 to 3.0 from one fresh clone at one commit at the release
+  bars. 1.0 to 2.1 rebuild from the shared scripts with every 3.0 option
+  unset. Their floorplan-to-tree databases and 2.1's hold-ECO database were
+  rebuilt byte-equal to run release-2.1's before the changes landed (run
+  h58-1's record), and the other stages are judged only in that release run.
+- Setup of 3.0 is +21.1 ps at SS in the functional mode, 1.1 ps over the
+  bound of +20 ps. The run-to-run swing between two placements was 12.6 ps
+  at global route (runs h58-1 and h58-2). The paths under +30 ps are all
+  SLVT but for their flops, so the setup ECO has nothing left to swap there.
+  Swapping the flops as well gained 2.5 ps and stopped the ECO's routing on
+  a pin without an access point, so flops are not swapped.
+- The four 2.1 groups were not fixed at their split causes. The split (run
+  measure-3.0) showed that the launch fanout and the derate below the common
+  point remained. The fix that held was repair to a larger margin and the
+  SLVT swaps, which shorten the logic. A leaf-cluster bound (E2) and a
+  fanout bound of 12 (E3) gained nothing after the tree. No common branch
+  and no useful skew were tried.
+- CI on the 3.0 steps was timed beside other runs, not on an idle machine
+  (see Running it).
+
+Nothing is open against a limit in releases 1.0 to 2.1. These weaknesses
+are known and stay:
 
 - 2.1's hold margin is +8.47 ps at FF, against 2.0's
   +8.05 ps. Its hold ECO works to 9 ps, since 2.0's 8.0 ps left +7.998 ps at FF in run
@@ -293,7 +364,7 @@ known and stay:
   at SS with the hold path that it delays.
 - 2.1's coverage of 100.0% of lines and
   100.0% of branches rests on the project's own
-  saturation case (`grade28/cases/saturation`), which joins the bench's
+  saturation case (`tests/cases/saturation`), which joins the bench's
   `apb` run. The locked cases alone reach 99.6% of lines (963 of 967) and
   99.4% of branches, as in 2.0. The case clips only bins 0 and 32 with B = 0,
   so a bin clipped through its partner's B term is not reached (run
@@ -415,20 +486,18 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the function checks of release 2.1
-(`signoff run grade28/txdsp-28g.toml --only lock,design,bench,coverage,mutants`
-on its copy of the 2.0 RTL, with the saturation case, `make
-grade28-function`), the 2.1 flow through detailed placement (`make
-grade28-place`), `signoff run --early` on that database (`make
-grade28-early`), and the floorplan and scan check (`flow/check_floorplan.py`)
-on it (`make grade28-placed-check`). CI leaves the function checks of 1.0 to
-2.0 to their sign-off targets (`make signoff`, `make eco-signoff`, `make
-swapdone-signoff`, `make lowpower-signoff`, which run the whole sign-off,
-bench, coverage and mutants included) and to the release run. Their sources
-are frozen or locked, and 2.1 runs 2.0's RTL and bench. `.ci/run` on a fresh
-clone at 586b98b with an empty HOME took 24 min (1,438 s, "ci: 4 passed, 0
-failed"), niced beside the release run. 2.0's CI steps took 14 min 15 s at
-8d31543.
+It runs the function checks of the newest RTL, 2.1's, which 3.0 shares
+(`signoff run h58/txdsp-h58.toml --only lock,design,bench,coverage,mutants`
+on the copy of the 2.0 RTL, with the saturation case, `make h58-function`),
+the 3.0 flow through detailed placement (`make h58-place`), `signoff run
+--early` on that database (`make h58-early`), and the floorplan and scan
+check with the 3.0 outline (`flow/check_floorplan.py`) on it (`make
+h58-placed-check`). CI leaves the flows and function checks of 1.0 to 2.1 to
+their sign-off targets (`make signoff`, `make eco-signoff`, `make
+swapdone-signoff`, `make lowpower-signoff`, `make grade28-signoff`, which
+run the whole sign-off, bench, coverage and mutants included) and to the
+release run. Their sources are frozen or locked, and 3.0 runs 2.1's RTL and
+bench. CI_TIME_LINE
 
 `make place` runs the flow through detailed placement and `make gds` through
 the GDS, all into `build/flow/`. `make views` writes the hand-off views.
@@ -504,8 +573,27 @@ runs those checks on their damaged inputs, and `make grade28-checks-faults`
 and `make grade28-views-check-faults` the shared ones. `make
 grade28-function` is CI's function step. `make grade28-measure` times the
 2.0 database with the grade's constraints (run measure-2.1), and `make
-grade28-image` makes the 2.1 picture. `make -j4 release` is the release run
-of all five releases.
+grade28-image` makes the 2.1 picture.
+
+Release 3.0: `make h58-signoff` runs the shared flow on 2.1's RTL copy into
+`build/h58/flow/` with 2.1's options and the 3.0 ones at 7 threads (`make
+h58-flow`): the outline (`FLOW_OUTLINE=347.004x54.000`), timing repair to a
+30 ps setup margin with the scan flops free to be sized, a 10% slew margin in
+the repair after global routing, a hold ECO margin of 11 ps, and the
+placement step that moves every cell on an SRAM pin that lies behind the
+SRAM to its pin side (`h58/macro_front.tcl`). It builds the 3.0 views
+(`make h58-views`) and runs the sign-off of `h58/txdsp-h58.toml`, the
+floorplan check with the 3.0 outline (`make h58-floorplan-check`), the own
+checks (`make h58-checks`), the read-back, the SRAM clock pins' drivers, the
+clock-gating checks, the edge counts on the 3.0 netlist (`make
+h58-edges-netlist h58-gate-edges-netlist`), the hold cells on paths under
++30 ps of setup (`make h58-hold-setup`) and the closure report with the
+split of each group's skew (`make h58-closure`). `make h58-own-faults`,
+`make h58-checks-faults` and `make h58-views-check-faults` run the damaged
+inputs. `make h58-cts` and `make h58-measure` time a placed or clocked 3.0
+database with wires estimated from the placement (run measure-3.0), and
+`make h58-image` makes the 3.0 picture. `make -j4 release` is the release
+run of all six releases.
 
 ## Layout of the repository
 
@@ -524,6 +612,7 @@ of all five releases.
 | `eco/polarity/` | release 1.1: RTL and bench patches, ECO stages, configuration, committed 1.1 views |
 | `eco/swapdone/` | release 1.2: RTL and bench patches, metal-only ECO stages, configuration, used spares, committed 1.2 views |
 | `lowpower/` | release 2.0: RTL patch, configuration, flow settings, SRAM clock table, edge counts, reports, faults, committed 2.0 views |
-| `grade28/` | release 2.1: configuration, design file, power grid and placement steps, hold ECO settings, saturation case and its counter, faults, timing measurement, settling-time and hold-setup scripts, committed 2.1 views |
-| `tests/` | the reference model's cases, the damaged inputs of the own checks, spare-cell tests |
+| `grade28/` | release 2.1: configuration, design file, power grid and placement steps, hold ECO settings, faults, timing measurement, settling-time and hold-setup scripts, committed 2.1 views |
+| `h58/` | release 3.0: configuration, design file, placement step, setup ECO and hold ECO settings, skew split of the closure report, committed 3.0 views |
+| `tests/` | the reference model's cases, the 2.1 saturation case with its generator, counter and check, the damaged inputs of the own checks, spare-cell tests |
 | `runs/` | run table and records |
