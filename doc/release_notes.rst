@@ -111,7 +111,17 @@ swing between two placements, and the setup ECO's 24 swaps took it back to
 +21.0 ps before the hold ECO. The groups under +30 ps in h58-2, from
 ``make h58-closure``:
 
-@GROUPS@
+=====================  ========  ======  ======  ======  ======  ===========
+group (h58-2)          worst     skew    tree    derate  CRPR    launch part
+=====================  ========  ======  ======  ======  ======  ===========
+u_equalizer.high_7     +21.1 ps  -26.3   +13.6   -18.2   +21.6   +23.7
+=====================  ========  ======  ======  ======  ======  ===========
+
+It is the only endpoint under +30 ps. Its launch flop drives two loads, and
+four through buffers. The capture clock is 13.6 ps later than the launch
+in the tree's own skew, and the derate below the common point costs
+18.2 ps. No hold cell sits on a path under +30 ps of setup
+(``make h58-hold-setup``: 0 of 1,607).
 
 Setup in run h58-2 is +21.1 ps at SS in the functional mode and +4,932.0 ps
 in the shift mode, and hold is +8.30 ps at worst (FF).

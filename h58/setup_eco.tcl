@@ -3,10 +3,11 @@
 # Cells on the worst setup paths at SS take the SLVT flavour of the same
 # cell. The flavours share their outline and pins, but the router must find
 # the pins' access again, so the swapped cells' nets are routed again. Flops
-# are left alone: with its launch and capture flops swapped as well, run
-# h58-2's ECO routing stopped on a swapped flop's D pin without an access
-# point (DRT-1231). Clock gates, the clock tree, delay cells and spares are
-# left alone too. The hold ECO that follows sees the faster cells.
+# are left alone: swapping them as well gained 2.5 ps in run h58-2, whose
+# ECO routing then stopped on a pin without an access point (DRT-1231), as
+# it did without them until the delay cells were padded. Clock gates, the
+# clock tree, delay cells and spares are left alone too. The hold ECO that
+# follows sees the faster cells.
 set setup_eco_margin $::env(SETUP_ECO_MARGIN_PS)
 set setup_eco_passes 6
 set setup_eco_swapped 0

@@ -14,15 +14,15 @@ Repair after global routing reached +27.4 ps against its 30 ps margin, with
 no overflow (18.7% of the routing resources used). Detailed routing ended
 with no violations, and the hold ECO inserted 263 delay cells.
 
-=============================  ============  ==============
-figure                         h58-1         2.1 (release)
-=============================  ============  ==============
-setup, func SS                 +29.9 ps      +10.6 ps
-setup, shift SS                +4,939.1 ps   +4,980.5 ps
-hold, FF                       +6.87 ps      +8.47 ps
-hold cells                     1,320 (1.68%) 1,084 (1.47%)
-clock spread, flow's report    79.5 ps       
-=============================  ============  ==============
+=============================  =============  ==============
+figure                         h58-1          2.1 (release)
+=============================  =============  ==============
+setup, func SS                 +29.9 ps       +10.6 ps
+setup, shift SS                +4,939.1 ps    +4,980.5 ps
+hold, FF                       +6.87 ps       +8.47 ps
+hold cells                     1,320 (1.68%)  1,084 (1.47%)
+clock spread, flow's report    79.5 ps
+=============================  =============  ==============
 
 Setup and hold are the sign-off command's, from its timing tables. Two
 results stopped this run from becoming 3.0.

@@ -39,7 +39,8 @@ cells, ``build/h58-3``) stopped on the same pin. The fix was a site of
 padding on each side of the ECO's delay cell (``h58/hold_eco.tcl``). No
 earlier step uses that cell, so the padding check holds for every other
 cell. With it, the ECO inserted 511 delay cells and its routing ended with
-no violations. Flop swaps were dropped, since their gain was 2.5 ps.
+no violations. Flop swaps, which gained 2.5 ps, were dropped before the
+padding was found and were not tried again with it.
 
 The first sign-off of this database (``make h58-signoff-run
 SIGNOFF_FLAGS=--record``) failed two checks. ``electrical`` found one net at
@@ -108,3 +109,32 @@ final, scan shift through 8 chains, no M1 signal wire. The floorplan check
 with the 3.0 outline found no miss, and each SRAM clock pin has its driver
 (``make h58-macro-clocks``). The edge counts on the 3.0 netlist passed over
 the workload and the bank-1 case: 25 of 25 pins and 22 of 22 gates in each.
+
+The closure report (``make h58-closure``, calibrated to this sign-off) has
+one endpoint under +30 ps at SS in the functional mode,
+``u_equalizer.high_7[3][19]`` at +21.1 ps. Its split in ps is skew -26.3,
+CRPR +21.6, tree +13.6, derate below the common point -18.2, leaf wires
++1.1 and +1.7, and launch stage +23.7 over the reference. 2.1's twiddle
+groups are above +30 ps. ``make h58-hold-setup`` lists no hold cell on a
+path under +30 ps of setup (0 of 1,607). The clock-gating checks passed
+for 22 gates in 6 sessions, and the read-back of the 3.0 views passed.
+
+The damaged-input runs on this database missed as they must: ``make
+h58-checks-faults`` (the shared checks' damaged inputs with the 3.0
+outline), ``make h58-views-check-faults`` ("every read-back missed on its
+damaged view") and ``make h58-own-faults`` (the floorplan check given 2.1's
+outline: ``MISS die is 0.000 0.000 294.678 68.850 um`` and ``MISS core
+aspect is 4.50, not 6.43``; the split given a damaged leaf-wire table).
+
+CI at commit 4281ab3 (``.ci/run`` on a fresh clone with an empty HOME,
+beside those runs) took 994 s: ``ci: 4 passed, 0 failed``.
+
+Not done: the release run of 1.0 to 3.0 from one clone at one commit. The
+txdsp-h58 record rows are this run's, so that release run will compare
+against the database that it should rebuild byte for byte.
+
+After this run, the comment at the head of ``h58/setup_eco.tcl`` was
+corrected to say why flops are left alone. Its code did not change, but the
+ECO stage hashes the file, so a build made before the correction runs the
+stage again once. The release run starts from an empty build and is
+unaffected.

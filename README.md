@@ -343,16 +343,20 @@ Open for release 3.0:
   bound of +20 ps. The run-to-run swing between two placements was 12.6 ps
   at global route (runs h58-1 and h58-2). The paths under +30 ps are all
   SLVT but for their flops, so the setup ECO has nothing left to swap there.
-  Swapping the flops as well gained 2.5 ps and stopped the ECO's routing on
-  a pin without an access point, so flops are not swapped.
-- The four 2.1 groups were not fixed at their split causes. The split (run
-  measure-3.0) showed that the launch fanout and the derate below the common
-  point remained. The fix that held was repair to a larger margin and the
-  SLVT swaps, which shorten the logic. A leaf-cluster bound (E2) and a
-  fanout bound of 12 (E3) gained nothing after the tree. No common branch
-  and no useful skew were tried.
-- CI on the 3.0 steps was timed beside other runs, not on an idle machine
-  (see Running it).
+  Swapping the flops as well gained 2.5 ps in the ECO's timing. That variant
+  was dropped while the ECO's routing stopped on a pin without an access
+  point, which the padding of the delay cells later cured, and it was not
+  tried again.
+- The causes that the split found (run measure-3.0) were compensated, not
+  removed. The launch fanout of the equalizer's products and the derate
+  below the common point remain. Repair to a larger margin and the SLVT
+  swaps shortened the logic instead. In the final layout one endpoint is
+  under +30 ps: ``u_equalizer.high_7`` at +21.1 ps, with a launch stage
+  23.7 ps over the reference and 18.2 ps of derate below the common point
+  (`make h58-closure`). A leaf-cluster bound and a fanout bound of 12 gained
+  nothing after the tree. No common branch and no useful skew were tried.
+- CI on the 3.0 steps was timed beside other runs (994 s at 4281ab3), not
+  on an idle machine.
 
 Nothing is open against a limit in releases 1.0 to 2.1. These weaknesses
 are known and stay:
@@ -460,11 +464,10 @@ are known and stay:
   proves each before taking it; in run swapdone-1, before the proof was
   added, a change matched on random values failed `equiv` and `rtl`.
 - CI (`.ci/run` on a fresh clone with an empty HOME) runs the function
-  checks and the flow to placement of 2.1 only. Those of 1.0 to 2.0 run in
-  their sign-off targets and the release run. CI took 24 min (1,438 s)
-  at 586b98b while the release run used the other cores, over its aim of
-  20 minutes; 2.0's steps took 14 min 15 s at 8d31543 with two flows
-  beside them.
+  checks of the newest RTL and the flow to placement of 3.0 only. The flows
+  of 1.0 to 2.1 run in their sign-off targets and the release run, so a
+  change to a shared script reaches them only there. CI took 16 min 34 s
+  (994 s) at 4281ab3 beside other runs, within its aim of 20 minutes.
 - The 1.0 hold ECO's port margin is taken as met at endpoints that already
   have its delay cell, since 1.0 signed them off so; the 1.1 repair gives
   them no second cell.
@@ -497,7 +500,9 @@ their sign-off targets (`make signoff`, `make eco-signoff`, `make
 swapdone-signoff`, `make lowpower-signoff`, `make grade28-signoff`, which
 run the whole sign-off, bench, coverage and mutants included) and to the
 release run. Their sources are frozen or locked, and 3.0 runs 2.1's RTL and
-bench. CI_TIME_LINE
+bench. `.ci/run` on a fresh clone at 4281ab3 with an empty HOME took 16 min
+34 s (994 s, "ci: 4 passed, 0 failed"), beside the damaged-input runs of
+3.0's own checks. 2.1's steps took 632 s at 31351c6 on a fresh clone.
 
 `make place` runs the flow through detailed placement and `make gds` through
 the GDS, all into `build/flow/`. `make views` writes the hand-off views.
