@@ -108,7 +108,8 @@ First review
      - With clk_rx stopped during rst_rx_n, the write pointer keeps its old
        value and the read side can later see stale entries.
      - minor
-     - The write side clears its pointer on every clk_rx edge while held and
+     - The write side clears its pointer from the third clk_rx edge of its
+       reset until its hold ends, four clk_rx edges after the release, and
        can leave reset only on clk_rx edges, and the read side waits for the
        write side's acknowledge.
      - ``reset_rx`` (clk_rx stopped during the reset)

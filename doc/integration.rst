@@ -667,7 +667,9 @@ clocks running. A register access to a domain still in reset completes with
 ``apb_pslverr``, and RESET_STATUS shows which domains are in reset. After
 rst_dsp_n no bank is active and the engine passes samples through until a
 bank has been loaded and armed. The pilot RAM is undefined after power-up and
-is kept through every reset, so it must be written before the first preamble.
+is kept through every reset, so the pilot map and pilot symbols must be
+written before the first block, and the preamble table before the first
+preamble.
 
 Software
 --------

@@ -86,20 +86,24 @@ A word is accepted at a rising clk_half edge with ``fr_valid`` and
 ``fr_ready`` both high. ``fr_ready`` may fall while ``fr_valid`` is high, and
 ``fr_valid`` may fall at any time, so the framer may pause between any two
 words. ``fr_ready`` is low while rst_half_n or rst_dsp_n is asserted, from the
-edge at which the reset asserts.
+edge at which the reset asserts. After either reset is released, ``fr_ready``
+stays low until the third clk_half edge, so the first word is accepted at the
+fourth edge at the earliest.
 
-``fr_ready`` is low in three cases: while the mapper writes the non-data slot
-pairs after H0, for one cycle after each data word (whose two slot pairs take
-two cycles to write, and also after a last word that carries one pair), and while the next word is a block's last word and
-fewer than 64 clk_half cycles have passed since the previous block's last
-word was accepted.
+``fr_ready`` is low in three cases: while the mapper reads the pilot map and
+writes the non-data slot pairs after H0 (3 + N cycles for N non-data pairs),
+for one cycle after each data word (whose two slot pairs take two cycles to
+write, and also after a last word that carries one pair), and while the next
+word is a block's last word and fewer than 64 clk_half cycles have passed
+since the previous block's last word was accepted.
 
 Feedback port
 ~~~~~~~~~~~~~
 
 A message is taken at every rising clk_rx edge with ``fb_valid`` high. There
 is no flow control. Messages taken while rst_rx_n or rst_dsp_n holds the FIFO's
-write side are dropped without being counted.
+write side, which lasts until the fourth clk_rx edge after the release, are
+dropped without being counted.
 
 APB port
 ~~~~~~~~
@@ -113,10 +117,16 @@ domain's clock running.
 
 A transfer completes with ``apb_pslverr`` high, without effect and with read
 data 0, when its address is not in the map below, or when the target domain is
-in reset, either at the start or while the transfer waits. The APB side sees a
-domain's reset through the domain's reset synchronizer and two more flip-flops
-on clk_apb, so a domain counts as in reset until up to 10 clk_apb cycles after
-its reset port is released. An access in that window, such as one in the first
+seen in reset at the start. A transfer to a domain that enters reset while the
+transfer waits also ends with ``apb_pslverr``, and what its write does is
+given under Register handshakes and resets. The APB side sees a domain's reset
+through the domain's reset synchronizer and two more flip-flops on clk_apb. It
+sees an assertion from the second clk_apb edge after it: a waiting transfer
+ends with ``apb_pslverr`` at the fourth edge at the latest, one that the
+domain has already acknowledged can complete without error up to then, and
+RESET_STATUS shows the reset in a read whose setup is sampled from the third
+edge on. A domain counts as in reset until up to 10 clk_apb cycles after its
+reset port is released. An access in that window, such as one in the first
 clk_apb cycle after the release, completes with ``apb_pslverr``, and later ones
 are served. RESET_STATUS shows the same window. Writes to
 read-only registers are ignored without an error.
@@ -160,7 +170,8 @@ offset  name             domain    access  fields
                                            [31] cancel; read: [15:0] a, [16] t of the
                                            armed swap or the last one armed,
                                            [31] armed
-0x208   SWAP_STATUS      clk_dsp   RO      [0] a bank is active, [1] active bank,
+0x208   SWAP_STATUS      clk_dsp   RO      [0] a bank is active, [1] active bank
+                                           (0 while none is active),
                                            [2] bank 0 loaded, [3] bank 1 loaded,
                                            [4] swap armed, [5] last arm refused as late,
                                            [6] last arm refused as unloaded,
@@ -171,6 +182,7 @@ offset  name             domain    access  fields
 0x210   DROP_ACTIVE      clk_dsp   RO/WC   [15:0] messages dropped for their bank
 0x214   DROP_SEQUENCE    clk_dsp   RO/WC   [15:0] messages dropped out of sequence
 0x300   FIFO_OVERFLOW    clk_rx    RO/WC   [15:0] messages lost to a full FIFO,
+                                           saturating,
                                            [31] a message has been lost
 0x400   PILOT_RAM        clk_half  RW      word (offset - 0x400) / 4 of the pilot RAM,
 to                                         through 0x7FC
@@ -248,8 +260,10 @@ Register handshakes and resets
   effect. The request of a transfer that ended this way stays raised, and it is served
   once the domain leaves reset, so its write (a clear, an ARM or a pilot word)
   can still take effect after the reset. The next transfer to that domain waits
-  for that handshake to finish. A transfer whose setup cycle falls in the last
-  two cycles of rst_apb_n's release completes one cycle late.
+  for that handshake to finish. After rst_apb_n is released, no transfer
+  completes before the fourth clk_apb edge; a transfer whose setup is sampled
+  at the first, second or third edge completes at the fourth edge at the
+  earliest.
 
 Swap against a write to SWAP_STATUS (release 1.2)
   A swap sets bit 7 and a write to SWAP_STATUS clears it. When both take

@@ -168,9 +168,10 @@ into each polarization's assembly buffer. A block is handled in this order:
 1. H0 is accepted. A word with ``fr_first`` low while H0 is expected is
    accepted and dropped, and the framer error count increments. This is also
    how the mapper recovers after its reset: it drops words until ``fr_first``.
-2. The non-data slot pairs (idle, preamble and pilot) are written, one per
-   cycle in increasing j, with ``fr_ready`` low. Pilot and preamble symbols are
-   read from the pilot RAM.
+2. The pilot map is read from the pilot RAM, in three cycles, and then the
+   non-data slot pairs (idle, preamble and pilot) are written, one per cycle
+   in increasing j, with ``fr_ready`` low throughout. Pilot and preamble
+   symbols are read from the pilot RAM.
 3. H1 is accepted.
 4. Data words are accepted and each one's one or two slot pairs are written.
 
@@ -180,8 +181,8 @@ the framer error count increments. The abandoned block's buffer is reused, and
 every slot pair of the new block is rewritten.
 
 The last word of a block (H1 when D = 0) is accepted only after the pacing
-interval has passed. A block takes at most 2 + 32 + 1 cycles of mapper work,
-well inside its 64-cycle slot.
+interval has passed. A block takes at most 2 + 3 + 32 + 1 = 38 cycles of
+mapper work, well inside its 64-cycle slot.
 
 The assembly
 ------------
@@ -446,14 +447,16 @@ The write side is held in reset by rst_rx_n and by rst_dsp_n, each through its
 own synchronizer on clk_rx. The read side is held by rst_dsp_n and also by the
 write side's reset state, passed to clk_dsp through a synchronizer, so it
 restarts only after the write side has cleared its pointer and left reset (the
-write side's acknowledge). Because the write side clears its pointer on every
-clk_rx edge while it is held, and it can leave reset only on clk_rx edges, a
-clk_rx that stops during the reset cannot leave a stale pointer behind.
-Messages that arrive while the write side is held are dropped and not counted.
-The write side stays held for two clk_rx cycles after its reset releases and
-the read side for four clk_dsp cycles after the acknowledge falls, so the
-messages of the first two clk_rx cycles after a reset are dropped too. The
-overflow count and flag are cleared by both resets of the write side.
+write side's acknowledge). Because the write side clears its pointer from the
+third clk_rx edge of its reset until the hold ends, and it can leave reset
+only on clk_rx edges, a clk_rx that stops during the reset cannot leave a
+stale pointer behind. Messages that arrive while the write side is held are
+dropped and not counted. The write side is held until the fourth clk_rx edge
+after its reset is released (two synchronizer stages, then two cycles that
+clear its pointer), and the read side for four clk_dsp cycles after the
+acknowledge falls, so messages taken at the first four clk_rx edges after the
+release are dropped too. The overflow count and flag are cleared by both
+resets of the write side.
 
 The inverse transform and the output
 ------------------------------------
@@ -466,7 +469,7 @@ to 8 bits:
   code = sat8(floor((y + 2^(r-1)) / 2^r)), with r = W - 10
 
 where sat8 limits to -128 to 127 (for W = 10, code = sat8(y)). A pass-through
-block at W = 12 gives codes near -42, -14, 14 and 42, within one code, since
+block at W = 12 gives codes near -42, -14, 14 and 42, within two codes, since
 the rounding in each stage of both transforms leaves a small error.
 
 Skew delays
@@ -493,7 +496,8 @@ and 15 for yq). With the bit set, the tributary drives NOT c, the bitwise
 complement of the code c that 1.0 drives for the same sample and delay, in
 all 48 valid cycles of the block. The invert bits are taken from SKEW with the
 delays at the start of each block's read and held for the whole block.
-rst_dsp_n clears them, so after reset no tributary is inverted. The complement
+rst_dsp_n clears them, so after reset no tributary is inverted unless a SKEW
+write cut by the reset takes effect after it. The complement
 is formed between the skew tap and the DAC port registers, in the same cycle,
 so it adds no latency. While ``dac_valid`` is low the codes stay 0, inverted
 or not.
@@ -626,9 +630,9 @@ reset       what it clears                                         minimum lengt
 ==========  =====================================================  ==============
 rst_half_n  mapper, pilot RAM port and clk_half registers, and     40 ns
             the clk_dsp block path (assembly reads to DAC port)
-rst_dsp_n   the clk_dsp block path, bank state, counts and skew,   40 ns
-            the clk_half side of the assembly crossing, and
-            both sides of the feedback FIFO
+rst_dsp_n   the mapper, pilot RAM port and clk_half registers,     40 ns
+            the clk_dsp block path, bank state, drop counts and
+            SKEW, and both sides of the feedback FIFO
 rst_rx_n    the FIFO write side and overflow count, and the FIFO   40 ns
             read side through the acknowledge
 rst_apb_n   the APB side of the register handshakes                80 ns
@@ -647,7 +651,7 @@ way by rst_apb_n's synchronizer.
 Other domains see a reset as follows. After rst_dsp_n or rst_half_n alone, a
 block that was in the mapper or in the chain is lost, the mapper waits for the
 next H0, and the DAC port stays quiet until the next complete block.
-rst_half_n leaves the bank state, b_last, the counts and SKEW as they are. After rst_rx_n alone, messages in the
+rst_half_n leaves the bank state, b_last, the drop counts and SKEW as they are. After rst_rx_n alone, messages in the
 FIFO are lost. After rst_apb_n alone, an access that was in progress is
 abandoned, and a write that it carried may or may not take effect. A register
 access to a domain in reset completes with ``apb_pslverr``.
@@ -921,8 +925,9 @@ The minimum reset lengths of `Resets`_ hold unchanged. Counted as in that
 section, a reset must cover three cycles of the slowest clock that it clears,
 which are the two synchronizer stages and the edge that clears the logic
 behind them, and then three clk_apb cycles (30 ns). The FIFO write side
-clears its pointer on the third clk_rx edge of its reset, within the same
-three cycles. Faster clk_dsp and clk_half cycles only add margin:
+clears its pointer from the third clk_rx edge of its reset until the hold
+ends, so its first clear falls within the same three cycles. Faster clk_dsp
+and clk_half cycles only add margin:
 
 ==========  ===============  ===========  ===========  ==============
 reset       slowest clock    needed, 2.0  needed, 2.1  minimum length
